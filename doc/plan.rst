@@ -1,0 +1,247 @@
+jxl_rf block plan
+=================
+
+``jxl_rf`` is the restoration filter of one JPEG XL decode pipe. It takes XYB pixels from the inverse transform on its west edge, runs Gaborish smoothing and three edge-preserving filter (EPF) passes, and hands the result to color conversion on its east edge. It is one flat ASAP7 macro with six line-buffer SRAMs, clocked at 1.06 GHz (943 ps).
+
+The four stages run as one lockstep pixel pipeline. One pixel position enters and one leaves in every pixel slot of ``CYCLES_PER_PIXEL = 12 / NEIGHBORS_PER_CYCLE`` core cycles. ``NEIGHBORS_PER_CYCLE`` (N) is the size parameter of the top. We plan N = 3, which gives four cycles per pixel and 265 Mpixel/s. The value is settled at trial synthesis among 3, 4 and 6 (see the trial synthesis run record).
+
+The ports and registers are specified in :doc:`interface`. This document gives the arithmetic, the strip rules, the pipeline and the physical plan.
+
+Pixel format
+------------
+
+A pixel is three 12-bit two's complement channels in one 36-bit word: X in bits 11:0, Y in bits 23:12 and B in bits 35:24. Every value in this document is an integer. Weights are Q1.7 (128 is 1.0).
+
+Two helpers are used below. For an integer ``v`` and a shift ``s >= 1``, ``rnd(v, s)`` rounds ``v / 2^s`` half away from zero::
+
+    rnd(v, s) = sign(v) * ((|v| + 2^(s-1)) >> s)
+
+``sat12(v)`` clamps ``v`` to -2048 .. 2047. Every narrowing in the datapath rounds with ``rnd`` and then saturates.
+
+Strips, blocks and mirroring
+----------------------------
+
+A strip is W columns by H rows in raster order. W comes from the strip width register (16 to 256). H is not programmed. The pixel that carries ``pix_in_last`` ends the strip. It belongs on column W-1 and H should be at least 8. A strip carries its own apron, so the block treats every strip as a whole image.
+
+Each stage mirrors its own input at the four strip edges with half-sample symmetry. A coordinate ``i`` outside 0 .. n-1 is replaced by ``-1 - i`` below 0 and by ``2n - 1 - i`` above n-1, for columns (n = W) and rows (n = H) independently. Stage radii are at most 3 and W is at least 16, so one reflection always lands inside the strip. With H of at least 4 the same holds for rows.
+
+The 8x8 block grid starts at row 0 and at the column given by the block phase P (0 to 7). For a pixel at column x and row y:
+
+- block column index ``bx = (x + (8 - P) % 8) >> 3`` (0 to 32),
+- column within the block ``bc = (x + (8 - P) % 8) & 7``,
+- row within the block ``by = y & 7``.
+
+Columns left of P form a partial block with ``bx = 0``. ``pix_in_sigma`` is sampled on the pixel at ``by = 0`` that is the first of its block in the strip (``x = 0`` or ``bc = 0``). Every other pixel's sideband is ignored. A pixel belongs to the block (bx, y >> 3) and uses that block's inverse sigma ``s``.
+
+A pixel lies on a block edge when ``bc`` is 0 or 7, or ``by`` is 0 or 7. The grid decides this, not the strip, so column 0 of a strip with P > 0 is not an edge pixel unless its row is.
+
+Gaborish
+--------
+
+For each channel, with ``p(dy, dx)`` the mirrored input around the center, edge weight ``we`` and corner weight ``wc`` (10-bit unsigned, units of 1/1024)::
+
+    E   = p(-1, 0) + p(1, 0) + p(0, -1) + p(0, 1)
+    C   = p(-1, -1) + p(-1, 1) + p(1, -1) + p(1, 1)
+    w0  = 1024 - 4 * we - 4 * wc            (signed, may be negative)
+    out = sat12(rnd(w0 * p(0, 0) + we * E + wc * C, 10))
+
+The implied center weight makes the kernel sum to one.
+
+Edge-preserving passes
+----------------------
+
+Pass k (0, 1, 2) weighs a set of neighbors ``n`` of the center:
+
+==== ============================================ ====================
+Pass Neighbors (dx, dy)                           Patch ``Q``
+==== ============================================ ====================
+0    the 12 offsets with 1 <= abs(dx) + abs(dy) <= 2  plus: (0,0), (0,-1), (-1,0), (1,0), (0,1)
+1    (0,-1), (-1,0), (1,0), (0,1)                 plus
+2    (0,-1), (-1,0), (1,0), (0,1)                 center only: (0,0)
+==== ============================================ ====================
+
+Pass 0 therefore reads pixels up to 3 away from the center (radius 3), pass 1 up to 2 and pass 2 up to 1. Each pixel is read through the stage's own mirroring, coordinate by coordinate.
+
+Distance and weight
+~~~~~~~~~~~~~~~~~~~
+
+For each neighbor, with per-pass channel scales ``g_c`` (8-bit unsigned)::
+
+    SAD_c(n) = sum over e in Q of |p_c(n + e) - p_c(e)|
+    raw(n)   = g_X * SAD_X(n) + g_Y * SAD_Y(n) + g_B * SAD_B(n)
+    D(n)     = min(65535, (raw(n) + 8) >> 4)
+
+The distance multiplier ``K`` is formed once per center from the pass multiplier ``mult_k`` (8 bits), the center block's inverse sigma ``s`` (8 bits) and the border factor ``b`` (8 bits, Q2.6)::
+
+    K = mult_k * s                                  (center not on a block edge)
+    K = min(65535, (mult_k * s * b + 32) >> 6)      (center on a block edge)
+
+The weight of a neighbor is ``max(0, 1 - D * K)`` in Q1.7::
+
+    t(n) = (D(n) * K + 32768) >> 16
+    w(n) = 128 - t(n)   if t(n) < 128,   else 0
+
+The center has weight 128.
+
+Weighted sum and normalization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Per channel::
+
+    A_c  = 128 * p_c(0, 0) + sum over n of w(n) * p_c(n)
+    Wsum = 128 + sum over n of w(n)                 (128 .. 1664)
+
+``A_c / Wsum`` is formed with a reciprocal. ``L`` is the position of the leading one of ``Wsum`` (7 to 10) and ``m = Wsum << (10 - L)`` lies in 1024 .. 2047. The seed is read from the table below at ``i = (m >> 6) & 15``, and one Newton step refines it::
+
+    y0  = SEED[i]
+    e   = 2^23 - m * y0
+    y1  = (y0 * e + 2^17) >> 18                     (about 2^26 / m, below 2^16)
+    q_c = (|A_c| * y1 + 2^(15 + L)) >> (16 + L)
+    out_c = sat12(sign(A_c) * q_c)
+
+``SEED[i]`` is ``2^22 / (1056 + 64 i)`` rounded to the nearest integer:
+
+== ==== == ==== == ==== == ====
+i  SEED i  SEED i  SEED i  SEED
+== ==== == ==== == ==== == ====
+0  3972 4  3197 8  2675 12 2300
+1  3745 5  3048 9  2570 13 2222
+2  3542 6  2913 10 2473 14 2149
+3  3361 7  2789 11 2383 15 2081
+== ==== == ==== == ==== == ====
+
+Skip and stage enables
+~~~~~~~~~~~~~~~~~~~~~~
+
+A center whose block has ``s`` above the skip threshold (``s > skip``) leaves every EPF pass with its center pixel unchanged. Gaborish does not skip. A disabled stage outputs its center pixel unchanged, with the same latency as when enabled.
+
+Fixed-point model
+-----------------
+
+``model/jxl_rf_model.py`` implements this section and the strip rules below in plain Python integers. It is the reference: the RTL matches it bit for bit on every output pixel of every strip of at least 8 rows. ``model/gen_cases.py`` writes the bench's vectors into ``tests/cases/``.
+
+Strip sequencing
+----------------
+
+The stages take one pixel position per slot. A position is either a pixel that was accepted on ``pix_in``, a padding position or a flush position.
+
+- Within a strip, from its first accepted pixel to its last, a gap on ``pix_in_valid`` stalls the pipeline. No slot runs until the next pixel arrives.
+- A ``pix_in_last`` on column W-1 ends the strip. A ``pix_in_last`` on another column also ends it and sets the protocol error bit. ``pix_in_ready`` then falls and padding positions complete the row to column W-1. A padding position holds zero in every channel, is filtered as part of the strip and gives no output pixel.
+- After a strip has ended, the pipeline still holds its last 7 rows and some columns. At the start of each row, if a pixel waits in the input register, it starts the next strip at column 0. Otherwise, while pixels of the old strip are still inside, a whole flush row of W positions runs and ``pix_in_ready`` stays low until that row ends. Flush positions give no output. The next strip can therefore begin only at column 0 of a row, and a strip never sees a flush position in its middle.
+- Back-to-back strips follow each other with no empty slot: the first rows of the next strip run in the slots in which the old strip's last rows are produced. Each stage mirrors by its own row count, so the two strips do not mix.
+- There is one output pixel for each accepted input pixel, in input order. ``pix_out_last`` is set on the output pixel of the input pixel that carried ``pix_in_last``.
+- A strip shorter than 8 rows also sets the protocol error bit. Its output count and ``pix_out_last`` follow the rules above, but its pixel values are not specified. The strips after it are filtered normally.
+
+Configuration is taken only between strips, with the pipeline empty (see :doc:`interface`), so W and every weight are constant within a strip.
+
+Pipeline
+--------
+
+======================= ====== ============ ================ ==========================
+Stage                   Radius Lines stored SRAMs            Depth budget at N = 3
+======================= ====== ============ ================ ==========================
+Input register, counters 0     0                             3 cycles, waiting included
+Gaborish                1      2            1 (2 lines/word) 10 cycles
+Pass 0                  3      6            2 (3 + 3)        34 cycles
+Pass 1                  2      4            2 (2 + 2)        22 cycles
+Pass 2                  1      2            1 (2 lines/word) 16 cycles
+Output FIFO             0      0                             3 cycles
+======================= ====== ============ ================ ==========================
+
+Latency budget
+~~~~~~~~~~~~~~
+
+A stage of radius R processes the center at column x in the slot in which column x + R of its input arrives, R rows below. The radii add up to 7, so an interior output pixel leaves 7 W + 7 slots plus the summed stage depth after its input. At four cycles a slot that is 28 W + 28 cycles plus the depth. The limit is 28 W + 120 with the output unstalled, so the summed depth must stay at or below 92 cycles. The table sums to 88 and keeps 4 in reserve. At the line end a stage finishes the last R centers of a row while the first R columns of the next row arrive, so no slot is lost.
+
+Slots
+~~~~~
+
+``rf_control`` keeps the slot phase (0 to S-1, S = 12 / N). It decides in the cycle before phase 0 whether the next slot runs. A slot runs when an input pixel, a padding position or a flush position is due and the output FIFO has room for the one pixel that the slot can write. A slot that runs runs all its S cycles, so a stall never splits an SRAM read from its capture. While no slot runs, every stage holds its state with its clocks gated.
+
+Stage stream
+~~~~~~~~~~~~
+
+Every stage takes one stream word per slot and passes one to the next stage. The word holds the pixel and these tags:
+
+============ =============================================================
+Tag          Meaning
+============ =============================================================
+``real``     an accepted input pixel, so the output gets a pixel for it
+``last``     the pixel carried ``pix_in_last``
+``x``        the column of the position (8 bits)
+``col0``     the position is column 0 of its row
+``first``    the row is the first row of a strip
+``flush``    the row is a flush row
+``row8``     row within the block, ``y & 7`` (3 bits)
+``bank``     sigma bank of the row's block row (2 bits)
+============ =============================================================
+
+A stage's output word describes its center position, so every stage sees the same raster, delayed. The stage keeps the row tags of the rows in its window in flops and uses them to find the strip boundaries between those rows. Pixel data is stored in the SRAMs. Tags are never read from an SRAM, so an unwritten word after reset can give wrong pixels only to positions that produce no output.
+
+Line buffer
+~~~~~~~~~~~
+
+Each stage of radius R stores its last 2R input rows. The SRAM word at address x holds those rows at column x, at most three 36-bit lines a word, and the unused bits are written as zero. In each slot the stage reads the word of the incoming column in phase 0. The SRAM output is held only while ``ce_in`` is high, so a capture register beside the SRAM pins takes the data in phase 1. In phase 2 the column slice (the 2R stored rows and the incoming pixel) is mirrored vertically for its own center row and shifted into the window, and the word is written back with the oldest row dropped and the incoming row added. At N = 6 the write moves to phase 1.
+
+Window
+~~~~~~
+
+The window is a shift register of 2R + 1 column slices. Slices are mirrored vertically when they enter, so the window only has to mirror horizontally. That choice depends on the center column alone (within R of column 0 or column W-1). Positions that no pass reads are removed by synthesis. Pass 0's window keeps 37 pixels.
+
+Window and sigma registers feed many multiplexers. Hot registers are cloned in the RTL with a keep attribute, so that none drives more than 24 loads. The clones stay on the scan chains.
+
+Sigma store
+~~~~~~~~~~~
+
+Flops for 3 block rows of 33 blocks of 8 bits (792 flops), written by the input stage when it accepts a sampling pixel and banked by block row modulo 3. The bank counter advances at the first row of every block row, the first block row of a strip included, and it is never restarted between strips. Each pass follows the same bank in its row tags. Pass 2 lags the input by less than 16 W slots, so a bank is never rewritten while a pass still reads it, within a strip or across a strip boundary. Each pass copies the inverse sigma of its center's block into its own register once a slot.
+
+Pass 0 lanes
+~~~~~~~~~~~~
+
+Pass 0 weighs N neighbors a cycle over the S cycles of a slot. Each lane takes the plus patch around its neighbor and around the center from the window through a registered select, forms the 15 absolute differences, sums them per channel, scales and adds them into D, and forms the weight. Lanes share one ``K``, which is registered once per lane. The weighted sums and the weight sum are accumulated over the slot and normalized once a slot. Passes 1 and 2 use ceil(N / 3) lanes and the same weight and normalize modules.
+
+Output
+~~~~~~
+
+A 4-entry FIFO holds output pixels. ``pix_out_ready`` feeds only its read side, and ``pix_out_valid``, ``pix_out_data`` and ``pix_out_last`` come from its flops. Only positions with ``real`` set are written into it.
+
+Clocks and clock gating
+-----------------------
+
+``clk`` (943 ps) runs the datapath, the line buffers, control and the core side of the crossings. ``pclk`` (``apb_pclk``, 10 ns) runs the APB registers and is asynchronous to ``clk``.
+
+Each stage has two clock gates (``rf_clock_gate``, the ASAP7 ICG cell). The first is enabled while a slot runs and clocks the stage's window, line control and center delay. The second is enabled while a slot runs and the stage is enabled, and clocks its arithmetic. While the internal core reset is asserted every gate is open, so that every synchronously reset flop sees clock edges during reset. In test mode the gates' test enable opens them.
+
+Every SRAM is clocked about 50 ps ahead of the flops around it. That gives its inputs the 50 ps of hold that the macro needs at every corner, and gives the read path the same time.
+
+Resets
+------
+
+``rst_n`` (core) and ``apb_presetn`` (APB) assert asynchronously and are released through ``rf_reset_sync``. ``pix_in_ready``, ``pix_out_valid`` and ``apb_pready`` are gated by the asynchronously asserted internal reset, so that no port completes a transfer in the cycle in which its reset arrives. Every other flop is reset synchronously from the released reset, or has no reset (datapath, SRAM data, the configuration transfer copy), because ASAP7 scan flops have no asynchronous reset. The internal core reset is held for at least two cycles after the clock gates have opened. What each reset does alone is given in :doc:`interface`.
+
+Test
+----
+
+Full scan with ASAP7 SDFH flops, whose output is inverted, so a chain inverts at every flop. Every flop except the reset synchronizers is on a chain. There are eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to 6 are on ``clk`` and chain 7 on ``pclk``, none crosses clocks and none ends on a synchronizer's first stage. The chains are stitched by placement. ``scan_out`` is gated by ``test_mode``, so it is constant in functional mode.
+
+Modes:
+
+- ``func``: ``test_mode`` = 0 and ``scan_en`` = 0, ``clk`` at 943 ps, ``pclk`` at 10 ns.
+- ``shift``: ``test_mode`` = 1 and ``scan_en`` free, so that shift and capture paths are both timed. ``clk`` and ``pclk`` at 10 ns. The reset synchronizers are bypassed in test mode.
+
+Memories
+--------
+
+Six ``fakeram_256x128`` macros (16.72 x 84 um) stand behind ``rf_sram_256x128``. Their pins lie on one long edge in M4, with ``rd_out`` in the lower 37 um and the address, enables and clock at the upper end. The macro has only a typical view, so every figure that rests on it is an estimate, and sign-off derates it by 10%. The kit's behavioural model ORs each write into the old word and returns X while ``ce_in`` is low, so the project's simulations use ``rtl/sim/fakeram_256x128.v``, which writes plainly.
+
+Floorplan
+---------
+
+The standard cells were estimated at 7,150 um2 (about 7,500 scan flops at 0.36 um2, of which the windows take 2,600, and 42,500 logic cells at 0.1 um2), the taps at 165 um2 and the six SRAMs at 8,430 um2. Utilization is cells, taps and SRAMs over the core, measured on the scan netlist at the floorplan. At 56% the core is about 28,100 um2, or 212 x 133 um at 1.6:1. The outline is recomputed from trial synthesis and fixed at RTL freeze.
+
+- The SRAMs form one row along the north edge, flush with it, in data-flow order from west to east. Gaborish's SRAM (MY, pins east) is at the west edge, then the pass 0 pair (MY and R0, pins facing across a 16 um channel), the pass 1 pair in the same way, and pass 2's SRAM (R0, pins west) at the east edge. No SRAM is rotated, because its M4 pins would then leave across the M4 direction.
+- Each pair's channel holds only its capture and write-word registers next to ``rd_out``. Every window sits in the logic band directly below its SRAMs. The band holds the stages from west to east under their SRAMs, and pass 0's arithmetic spreads under its pair and the gap towards pass 1.
+- Pins: ``pix_in_`` on the west edge below Gaborish's SRAM, ``pix_out_`` on the east edge below pass 2's SRAM, and ``apb_``, ``scan_``, ``test_mode``, ``clk`` and ``rst_n`` on the south edge, with ``clk`` near the middle.
+- Gaps beside a macro narrower than 14 um are blocked, since they get no taps.
+- Power grid: M1 and M2 follow-pins, M5 and M6 straps, M7 only for via stacks, M8 and M9 straps, block pins on M9. The SRAM supply pins (M4) join M5 straps over the macros. Signals use M1 to M7.
+- Clock: the ``clk`` tree starts near the middle of the south edge, with the SRAM clock pins on the register tree. ``pclk`` has its own tree at the APB registers.
