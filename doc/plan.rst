@@ -91,7 +91,7 @@ Per channel::
     A_c  = 128 * p_c(0, 0) + sum over n of w(n) * p_c(n)
     Wsum = 128 + sum over n of w(n)                 (128 .. 1664)
 
-``A_c / Wsum`` is formed with a reciprocal. ``L`` is the position of the leading one of ``Wsum`` (7 to 10) and ``m = Wsum << (10 - L)`` lies in 1024 .. 2047. The seed is read from the table below at ``i = (m >> 6) & 15``, and one Newton step refines it::
+``A_c / Wsum`` is formed with a reciprocal. ``L`` is the position of the leading one of ``Wsum`` (7 to 10) and ``m = Wsum << (10 - L)`` lies in 1024 .. 2047. The seed is read from the table below at ``i = (m >> 5) & 31``, and one Newton step refines it::
 
     y0  = SEED[i]
     e   = 2^23 - m * y0
@@ -99,15 +99,19 @@ Per channel::
     q_c = (|A_c| * y1 + 2^(15 + L)) >> (16 + L)
     out_c = sat12(sign(A_c) * q_c)
 
-``SEED[i]`` is ``2^22 / (1056 + 64 i)`` rounded to the nearest integer:
+``SEED[i]`` is ``2^22 / (1040 + 32 i)`` rounded to the nearest integer. A table of 16 seeds leaves ``q`` up to 2 units low near full scale after one Newton step, so a pass would change a flat image. With 32 seeds a flat image passes unchanged for every ``Wsum``, and ``q`` is never more than one unit from the exact quotient.
 
 == ==== == ==== == ==== == ====
 i  SEED i  SEED i  SEED i  SEED
 == ==== == ==== == ==== == ====
-0  3972 4  3197 8  2675 12 2300
-1  3745 5  3048 9  2570 13 2222
-2  3542 6  2913 10 2473 14 2149
-3  3361 7  2789 11 2383 15 2081
+0  4033 8  3236 16 2703 24 2320
+1  3913 9  3158 17 2648 25 2280
+2  3799 10 3084 18 2595 26 2241
+3  3692 11 3013 19 2545 27 2203
+4  3591 12 2945 20 2497 28 2166
+5  3495 13 2881 21 2450 29 2131
+6  3404 14 2819 22 2405 30 2097
+7  3318 15 2759 23 2362 31 2064
 == ==== == ==== == ==== == ====
 
 Skip and stage enables
@@ -126,7 +130,7 @@ Strip sequencing
 The stages take one pixel position per slot. A position is either a pixel that was accepted on ``pix_in``, a padding position or a flush position.
 
 - Within a strip, from its first accepted pixel to its last, a gap on ``pix_in_valid`` stalls the pipeline. No slot runs until the next pixel arrives.
-- A ``pix_in_last`` on column W-1 ends the strip. A ``pix_in_last`` on another column also ends it and sets the protocol error bit. ``pix_in_ready`` then falls and padding positions complete the row to column W-1. A padding position holds zero in every channel, is filtered as part of the strip and gives no output pixel.
+- A ``pix_in_last`` on column W-1 ends the strip. A ``pix_in_last`` on another column also ends it and sets the protocol error bit. ``pix_in_ready`` then falls and padding positions complete the row to column W-1. A padding position holds zero in every channel, is filtered as part of the strip and gives no output pixel. A block whose first pixel is a padding position holds no accepted pixel, so its sigma is never used.
 - After a strip has ended, the pipeline still holds its last 7 rows and some columns. At the start of each row, if a pixel waits in the input register, it starts the next strip at column 0. Otherwise, while pixels of the old strip are still inside, a whole flush row of W positions runs and ``pix_in_ready`` stays low until that row ends. Flush positions give no output. The next strip can therefore begin only at column 0 of a row, and a strip never sees a flush position in its middle.
 - Back-to-back strips follow each other with no empty slot: the first rows of the next strip run in the slots in which the old strip's last rows are produced. Each stage mirrors by its own row count, so the two strips do not mix.
 - There is one output pixel for each accepted input pixel, in input order. ``pix_out_last`` is set on the output pixel of the input pixel that carried ``pix_in_last``.

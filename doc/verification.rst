@@ -63,3 +63,13 @@ Run             Case                                                 Bench behav
 ``phases``      W = 24, eight strips of 8 rows, block phases 0 to 7, input paced, output unstalled
                 each applied, border factor not 1
 =============== ==================================================== ===============================================================
+
+Model
+-----
+
+``model/jxl_rf_model.py`` follows :doc:`plan` in plain integers. Two rules that the plan leaves open are fixed in the model, and no compared output depends on either:
+
+- A block whose sampling pixel is a padding position has inverse sigma 0, as the padding pixels have value 0.
+- A strip of fewer than 4 rows is mirrored again until each coordinate lands inside. Its values are not compared.
+
+``python3 model/gen_cases.py`` rewrites the vectors in ``tests/cases/`` and prints, for each case, the spread of the EPF weights, the skipped centers and the saturated results. ``python3 -m pytest model`` checks the model against the rules of :doc:`plan` and checks that the committed vectors are current.

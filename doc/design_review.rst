@@ -1,0 +1,52 @@
+Design review
+=============
+
+The block plan was reviewed twice against the requirements by reviewers who had no part in it. They worked concrete cases through the plan and reported the faults they could show. Every fault below was fixed in the plan before the RTL was written, and each one has a bench run, a flow run or a CI check that fails without its fix. Bench runs are named as in :doc:`verification`.
+
+======= ======== ============================================================== ============================================================== =====================================
+Id      Severity Failing case                                                   Fix                                                            Covered by
+======= ======== ============================================================== ============================================================== =====================================
+R1      high     With a sigma store of 2 block rows, at W = 16 and N = 4 or 6   3 block rows of 33 blocks, banked by block row modulo 3, safe  bench ``sigma16``
+                 pass 2 still reads block row b-2 when the input writes block   for any lag under 16 W slots
+                 row b into the same bank
+R2      high     An apply made between strips was loaded at once, so a second  The shadow is loaded only between strips with the pipeline     bench ``apply``
+                 apply replaced it and a 256-wide strip ran as 240-wide rows    empty, and a strip always uses one configuration
+R3      high     Pass 0's window (1,332 flops, 485 um2) does not fit the 16 um  Only capture and write-word registers sit in the channel, the  CI floorplan check, placed density
+                 channel beside ``rd_out`` (439 um2 inside the halos)           windows sit in the band below                                  map in the placement run record
+R4      medium   A drain after every strip makes a 4K frame take 33.35 ms       The next strip enters during the old strip's flush unless an   bench ``workload`` (``mpixel_per_s``),
+                 against 33.33 ms                                               apply is pending, and a block phase register allows a          bench ``stalls``
+                                                                                7-column apron
+R5      medium   A two-entry input register with valid held high makes each     ``pix_in_ready`` rises only when the register will be empty    ``latency_slack_cycles`` in every
+                 pixel wait 7 cycles, about 28 W + 122 cycles of latency        after the coming slot                                          paced, unstalled bench run
+R6      medium   At N = 4 or 6 with input at one pixel every four cycles only   N = 4 or 6 only if the latency bound holds with paced input    trial synthesis run record
+                 some slots run, so latency reaches 28 W + 192 at N = 6
+R7      medium   A misplaced ``pix_in_last`` or a strip cut by ``rst_n`` never  ``pix_in_last`` ends the strip wherever it falls and sets the  bench ``last``, bench ``reset_core``
+                 ended the strip, so every later strip stayed offset            protocol error, ready stays low after ``rst_n`` until the
+                                                                                shadow is valid
+R8      medium   ``apb_presetn`` alone reset the held copy while the core's     The transfer copy has no reset and is loaded only at apply     bench ``reset_apb``
+                 synchronizer still read the request, so the core could load
+                 reset values or a mix
+R9      medium   A synchronous-reset ``pix_in_ready`` accepts a pixel as the    Ready and valid outputs and ``apb_pready`` are gated by the    bench ``reset_core``, bench
+                 logic clears, and an APB write just before the internal reset  asynchronously asserted internal reset                         ``reset_apb``
+                 is released is acknowledged and lost
+R10     medium   6,000 flops is below what the plan's own structures need, and  7,500 flops, taps counted in utilization, outline recomputed   trial synthesis run record
+                 taps were left out of utilization                              at trial synthesis
+R11     low      The kit's SRAM model ORs each write into the old word, so a    The project's simulations use a model that writes plainly      every bench run, scan shift
+                 line buffer that rewrites a word fails in simulation                                                                          simulation, four-state simulation
+S1      high     W = 16: a strip that starts after a gap of five slots meets    Flush positions run only in whole rows with ready low, a strip bench ``stalls`` (gap of 5 slots after
+                 flush slots that have already advanced the old strip's         starts only at column 0, and a gap within a strip stalls       a strip end and after a strip's fifth
+                 columns, so one of the strips reads wrong pixels               the pipeline                                                   pixel)
+S2      high     An apply made while a strip drains, before the next strip's    An apply seen between strips lowers ready, the old strip       bench ``apply`` (C applied during B's
+                 first pixel, changed the configuration under the draining      drains, and the shadow loads with the pipeline empty           drain)
+                 strip
+S3      medium   Stage control behind a clock gate that only opens when a slot  Every clock gate is open while the core reset is asserted,     bench ``reset_core`` (reset with
+                 runs kept its state through ``rst_n`` with the output stalled  and the reset lasts two edges after the gates open            the output stalled)
+S4      medium   The bank counter restarted at every strip, so the next         The bank counter advances at every block row and never         bench ``sigma16`` (back-to-back
+                 strip's block row 0 overwrote the bank that the old strip's    restarts between strips                                        strips of 32 rows)
+                 last rows still read
+S5      medium   After a misplaced ``pix_in_last`` the next strip entered at    Padding positions of value zero complete the row before the    bench ``last`` (last at row 20,
+                 column 0 while the old row was incomplete, so row 19 came out  next strip enters, and the model applies the same padding      column 5)
+                 scrambled
+======= ======== ============================================================== ============================================================== =====================================
+
+These cases were worked through and held: the SRAM read, capture and write within one slot at N = 3, the 14 lines in six SRAMs, mirroring at line ends and at H = 8 and W = 16, stage-enable changes between strips, stalls within a slot, the request and acknowledge handshake under ``rst_n`` alone, scan entry, the SRAM read path, SRAM input hold at the fast corner, the port budgets, pin counts on each edge and the window and sigma fanout.
