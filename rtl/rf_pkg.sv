@@ -69,4 +69,15 @@ package rf_pkg;
     logic [1:0] bank;
   } stream_tag_t;
 
+  // ROW TAGS KEPT BY EACH WINDOW
+  typedef struct packed {
+    logic boundary;
+    logic first;
+    logic flush;
+    logic [2:0] row8;
+    logic [1:0] bank;
+    logic has_last;
+    logic [COLUMN_BITS-1:0] last_column;
+  } row_info_t;
+
 endpackage

@@ -17,3 +17,50 @@ sdc = ["constraints/jxl_rf_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/jxl_rf_shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "Each reset asserts asynchronously and is released through the two-flop reset synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "Test mode bypasses both reset synchronizers, and the tester holds each reset steady around the clock edges"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.request", "u_cfg_cdc.acknowledge"]
+gated_by = ["u_control.hold_done"]
+reason = "Four-phase apply request to clk and its acknowledge back to pclk, each through rf_sync. The core side clears its synchronizer with the internal core reset, which hold_done extends"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.shadow_valid", "u_control.protocol_error", "u_control.busy"]
+reason = "Status bits shadow_valid, protocol_error and busy cross to pclk one bit each through rf_sync, each from a flop"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.transfer"]
+reason = "The transfer copy is written only by an apply and held until the handshake ends, and the shadow loads it only on the synchronized request"
+
+# INSERTED
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_en", "scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain ones at the floorplan, and the chains and their test_mode gates on scan_out are stitched after global placement"
+
+# ALLOWED STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "Byte address bits 1:0 are ignored, and no register has a field above bit 25"
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
+reason = "No register has a field above bit 25, and bits that are not listed read as zero"
