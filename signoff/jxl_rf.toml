@@ -1,5 +1,7 @@
 include = "signoff/jxl_rf.limits.toml"
 design = "design.json"
+# The flat design is large, so proofs and simulations get four times the stock time-outs
+patience = 4
 
 [files]
 synth = "build/jxl_rf/synth/jxl_rf_synth.v"
