@@ -2,7 +2,7 @@ BUILD ?= build/jxl_rf
 THREADS ?= 8
 NEIGHBORS_PER_CYCLE ?= 3
 FLOW_HOME ?= /opt/orfs/flow
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 export BUILD THREADS NEIGHBORS_PER_CYCLE FLOW_HOME
 
 # STAGE KEYS
