@@ -19,19 +19,32 @@ SYNTH_KEY := $(call key,design.json $(RTL) flow/synth.tcl,N=$(NEIGHBORS_PER_CYCL
 FLOORPLAN_KEY := $(call key,$(PHYSICAL) flow/floorplan.tcl flow/scan_replace.tcl,$(SYNTH_KEY) $(shell openroad -version))
 PDN_KEY := $(call key,$(PHYSICAL) flow/pdn.tcl,$(FLOORPLAN_KEY))
 PLACE_KEY := $(call key,$(PHYSICAL) flow/place.tcl flow/scan_stitch.tcl,$(PDN_KEY))
+LATE := $(PHYSICAL) flow/config_late.tcl
+CTS_KEY := $(call key,$(LATE) flow/cts.tcl,$(PLACE_KEY))
+ROUTE_KEY := $(call key,$(LATE) flow/route.tcl,$(CTS_KEY))
+FINISH_KEY := $(call key,$(LATE) flow/finish.tcl scripts/layout_picture.py,$(ROUTE_KEY))
+VIEWS_KEY := $(call key,$(LATE) flow/views.tcl,$(FINISH_KEY))
 
 SYNTH_STAMP := $(BUILD)/synth/.stamp.$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(BUILD)/floorplan/.stamp.$(FLOORPLAN_KEY)
 PDN_STAMP := $(BUILD)/pdn/.stamp.$(PDN_KEY)
 PLACE_STAMP := $(BUILD)/place/.stamp.$(PLACE_KEY)
+CTS_STAMP := $(BUILD)/cts/.stamp.$(CTS_KEY)
+ROUTE_STAMP := $(BUILD)/route/.stamp.$(ROUTE_KEY)
+FINISH_STAMP := $(BUILD)/final/.stamp.$(FINISH_KEY)
+VIEWS_STAMP := $(BUILD)/views/.stamp.$(VIEWS_KEY)
 
-.PHONY: synth floorplan pdn place test vectors
+.PHONY: synth floorplan pdn place cts route finish views eco signoff checks test vectors
 
 # STAGES
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 pdn: $(PDN_STAMP)
 place: $(PLACE_STAMP)
+cts: $(CTS_STAMP)
+route: $(ROUTE_STAMP)
+finish: $(FINISH_STAMP)
+views: $(VIEWS_STAMP)
 
 $(SYNTH_STAMP):
 	mkdir -p $(BUILD)/synth
@@ -57,6 +70,37 @@ $(PLACE_STAMP): | $(PDN_STAMP)
 	openroad -exit -threads $(THREADS) -log $(BUILD)/place/place.log flow/place.tcl
 	touch $@
 
+$(CTS_STAMP): | $(PLACE_STAMP)
+	mkdir -p $(BUILD)/cts
+	rm -f $(BUILD)/cts/.stamp.*
+	openroad -exit -threads $(THREADS) -log $(BUILD)/cts/cts.log flow/cts.tcl
+	touch $@
+
+$(ROUTE_STAMP): | $(CTS_STAMP)
+	mkdir -p $(BUILD)/route
+	rm -f $(BUILD)/route/.stamp.*
+	openroad -exit -threads $(THREADS) -log $(BUILD)/route/route.log flow/route.tcl
+	touch $@
+
+$(FINISH_STAMP): | $(ROUTE_STAMP)
+	mkdir -p $(BUILD)/final
+	rm -f $(BUILD)/final/.stamp.*
+	openroad -exit -threads $(THREADS) -log $(BUILD)/final/finish.log flow/finish.tcl
+	touch $@
+
+$(VIEWS_STAMP): | $(FINISH_STAMP)
+	mkdir -p $(BUILD)/views
+	rm -f $(BUILD)/views/.stamp.*
+	openroad -exit -threads $(THREADS) -log $(BUILD)/views/views.log flow/views.tcl
+	touch $@
+
+# The ECO works on the routed database with the parasitics of the last sign-off run, and
+# the finish stage then starts from its database.
+eco:
+	mkdir -p $(BUILD)/eco
+	openroad -exit -threads $(THREADS) -log $(BUILD)/eco/eco.log flow/eco.tcl
+	openroad -exit -threads $(THREADS) -log $(BUILD)/final/finish.log flow/finish.tcl
+
 # CHECKS
 test:
 	mkdir -p build/signoff
@@ -64,6 +108,16 @@ test:
 	$(MAKE) place
 	signoff run signoff/jxl_rf.toml --early $(BUILD)/place/jxl_rf_place.odb --out build/signoff/early
 	openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
+	$(MAKE) checks
+
+checks: $(PLACE_STAMP)
+	DB=$(BUILD)/floorplan/jxl_rf_floorplan.odb openroad -exit scripts/check_fanout.tcl
+	DB=$(BUILD)/place/jxl_rf_place.odb openroad -exit scripts/check_vt.tcl
+
+signoff: $(VIEWS_STAMP)
+	$(MAKE) checks
+	DB=$(BUILD)/final/jxl_rf_final.odb openroad -exit scripts/check_vt.tcl
+	signoff run signoff/jxl_rf.toml -j $(THREADS) --out build/signoff/jxl_rf
 
 vectors:
 	python3 model/gen_cases.py

@@ -135,6 +135,7 @@ The stages take one pixel position per slot. A position is either a pixel that w
 - Back-to-back strips follow each other with no empty slot: the first rows of the next strip run in the slots in which the old strip's last rows are produced. Each stage mirrors by its own row count, so the two strips do not mix.
 - There is one output pixel for each accepted input pixel, in input order. ``pix_out_last`` is set on the output pixel of the input pixel that carried ``pix_in_last``.
 - A strip shorter than 8 rows also sets the protocol error bit. Its output count and ``pix_out_last`` follow the rules above, but its pixel values are not specified. The strips after it are filtered normally.
+- After a strip shorter than 8 rows the sigma bank counter can come round to a bank that pass 2 still reads for an earlier strip. The next strip then waits, with flush rows, until that bank is free. With strips of 8 rows or more this never happens, since a bank is reused only three block rows later.
 
 Configuration is taken only between strips, with the pipeline empty (see :doc:`interface`), so W and every weight are constant within a strip.
 
@@ -221,7 +222,7 @@ Every SRAM is clocked about 50 ps ahead of the flops around it. That gives its i
 Resets
 ------
 
-``rst_n`` (core) and ``apb_presetn`` (APB) assert asynchronously and are released through ``rf_reset_sync``. ``pix_in_ready``, ``pix_out_valid`` and ``apb_pready`` are gated by the asynchronously asserted internal reset, so that no port completes a transfer in the cycle in which its reset arrives. Every other flop is reset synchronously from the released reset, or has no reset (datapath, SRAM data, the configuration transfer copy), because ASAP7 scan flops have no asynchronous reset. The internal core reset is held for at least two cycles after the clock gates have opened. What each reset does alone is given in :doc:`interface`.
+``rst_n`` (core) and ``apb_presetn`` (APB) assert asynchronously and are released through ``rf_reset_sync``. ``pix_in_ready``, ``pix_out_valid`` and ``apb_pready`` are gated by the asynchronously asserted internal reset, so that no port completes a transfer in the cycle in which its reset arrives. Every other flop is reset synchronously from the released reset, or has no reset (datapath, SRAM data, the configuration transfer copy), because ASAP7 scan flops have no asynchronous reset. The internal core reset is held for 32 cycles after ``rst_n`` is released, with every clock gate open, so that the stage delay lines, which have no reset, are flushed with positions that give no output. What each reset does alone is given in :doc:`interface`.
 
 Test
 ----

@@ -1,0 +1,71 @@
+# CONSTRAINTS
+set func_sdc constraints/jxl_rf_func.sdc
+set shift_sdc constraints/jxl_rf_shift.sdc
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# CLOCK TREE
+set clock_buffer BUFx12f_ASAP7_75t_L
+set sink_cluster_size 20
+set sink_cluster_diameter 40
+set sram_clock_pin clk
+
+# Each SRAM is clocked this far ahead of the registers that write it or capture its data,
+# taken at the slow corner. The lead serves the macro's 50 ps input hold and gives the read
+# path the same time. At the fast corner the tree is quicker and the lead about half.
+set sram_clock_lead 50
+set sram_clock_levels 4
+
+# REPAIR
+# The hold margin covers the 4 to 6 ps that hold loses when the block is timed flat at the
+# top, and the gap between estimated and extracted parasitics.
+set cts_setup_margin 0
+set cts_hold_margin 20
+set route_setup_margin 0
+set route_hold_margin 15
+set max_buffer_percent 20
+
+# GLOBAL ROUTE
+# Share of each layer's tracks held back from the global router.
+set route_layer_adjustments {
+    M2 0.45
+    M3 0.30
+    M4 0.25
+    M5 0.25
+    M6 0.20
+    M7 0.20
+}
+set congestion_iterations 100
+
+# DETAILED ROUTE
+set route_end_iteration 64
+
+# FILL
+# Decaps first, largest to smallest, then plain fillers for the gaps that remain. The
+# filler placer matches each gap to the threshold implant of its neighbours, so every
+# flavour in use needs its own set.
+set fill_cells {}
+foreach flavor {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+
+# EXTRACTION
+set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+
+# ECO
+# Parasitics come from the sign-off run, one file for each of its corners.
+set eco_parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "build/signoff/jxl_rf/parasitics"}]
+set eco_spef_files {slow SS.spef fast FF.spef}
+set eco_setup_margin 5
+set eco_hold_margin 10
+set eco_hold_buffer HB4xp67_ASAP7_75t_R
+set eco_hold_pins {}
+
+# STREAM
+set kit_gds {}
+foreach flavor {L R SL} {
+    lappend kit_gds $::env(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}
+set gds_black_boxes fakeram.*
+set picture_width 800

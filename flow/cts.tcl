@@ -1,0 +1,259 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+source $flow_dir/config_late.tcl
+
+open_stage place
+read_sdc $func_sdc
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+set out $build/cts
+file mkdir $out
+set report [open $out/${top}_cts.rpt w]
+
+# SRAM CLOCK PINS OFF THE TREE
+# The tree builder would give the SRAMs a macro tree of their own, clocked well apart from
+# their registers. Their clock pins are taken off before the tree and hung on the register
+# tree afterwards.
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} {
+        lappend srams $inst
+    }
+}
+set sram_nets {}
+set sram_clock_registers {}
+foreach sram $srams {
+    set pin [$sram findITerm $sram_clock_pin]
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+        error "[$sram getName] has no clock net"
+    }
+    set registers {}
+    foreach sink [$net getITerms] {
+        set inst [$sink getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && $master ne [$sram getMaster] && ![string match ICG* [$master getName]]} {
+            lappend registers [list [$inst getName] [[$sink getMTerm] getName]]
+        }
+    }
+    dict set sram_nets [$sram getName] [$net getName]
+    dict set sram_clock_registers [$sram getName] $registers
+    $pin disconnect
+}
+unset_clock_latency [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] -filter "lib_pin_name == $sram_clock_pin"]
+
+# TREE
+repair_clock_inverters
+clock_tree_synthesis \
+    -buf_list $clock_buffer \
+    -root_buf $clock_buffer \
+    -sink_clustering_enable \
+    -sink_clustering_size $sink_cluster_size \
+    -sink_clustering_max_diameter $sink_cluster_diameter \
+    -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCK PINS ON THE REGISTER TREE
+# Each SRAM gets a clock buffer of its own beside its clock pin. Hung directly on a tree
+# net, the six pins of 25 fF and their long wires slowed whole branches by up to 65 ps.
+# The buffer's input joins the tree at the net of the nearest register that shared the
+# SRAM's clock, or a few levels above it, wherever the lead at the slow corner over the
+# registers that write the SRAM or capture its data comes closest to the wanted one.
+# Arrivals are the midpoint of early and late, as the SDC's helper takes them for the
+# port budgets.
+proc clock_arrival {pin_name corner} {
+    set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+    return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex $vertex rise 1] clk $corner]]
+}
+
+proc mean_arrival {pin_names corner} {
+    if {![llength $pin_names]} {
+        error "An SRAM has no register on its pins"
+    }
+    set total 0.0
+    foreach name $pin_names {
+        set total [expr {$total + [clock_arrival $name $corner]}]
+    }
+    return [expr {$total / [llength $pin_names]}]
+}
+
+set clock_master [[ord::get_db] findMaster $clock_buffer]
+set sram_buffers {}
+foreach sram $srams {
+    set pin [$sram findITerm $sram_clock_pin]
+    lassign [$pin getAvgXY] found x y
+    set box [$sram getBBox]
+    if {$x > ([$box xMin] + [$box xMax]) / 2} {
+        set x [expr {[$box xMax] + [$clock_master getWidth]}]
+    } else {
+        set x [expr {[$box xMin] - 2 * [$clock_master getWidth]}]
+    }
+    set index [llength $sram_buffers]
+    set buffer [odb::dbInst_create $block $clock_master clkbuf_sram_$index]
+    set net [odb::dbNet_create $block clknet_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend sram_buffers $buffer
+}
+detailed_placement
+estimate_parasitics -placement
+sta::find_timing
+
+set sram_data_registers {}
+foreach sram $srams buffer $sram_buffers {
+    set name [$sram getName]
+    set writers [get_fanin -to [get_pins "$name/addr_in* $name/wd_in* $name/ce_in $name/we_in"] \
+        -startpoints_only -only_cells -flat]
+    set readers [get_fanout -from [get_pins $name/rd_out*] -endpoints_only -only_cells -flat]
+    set names {}
+    foreach clock_pin [get_pins -of_objects [concat $writers $readers] -filter "is_clock == 1"] {
+        if {[get_property [get_cells -of_objects $clock_pin] ref_name] ne $sram_master} {
+            lappend names [get_full_name $clock_pin]
+        }
+    }
+    dict set sram_data_registers $name $names
+    set reference [dict create]
+    foreach corner {slow fast} {
+        dict set reference $corner [mean_arrival $names $corner]
+    }
+
+    set pin [$sram findITerm $sram_clock_pin]
+    lassign [$pin getAvgXY] found x y
+    set nearest ""
+    set best_distance 0
+    foreach register [dict get $sram_clock_registers $name] {
+        lassign $register inst_name pin_name
+        set sink [[$block findInst $inst_name] findITerm $pin_name]
+        lassign [$sink getAvgXY] found sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$nearest eq "" || $distance < $best_distance} {
+            set nearest $sink
+            set best_distance $distance
+        }
+    }
+    set input [$buffer findITerm A]
+    if {$nearest eq ""} {
+        $input connect [$block findNet [dict get $sram_nets $name]]
+        puts $report "$name: no register shared its clock net, so its buffer hangs on [dict get $sram_nets $name]"
+        continue
+    }
+
+    # The SRAM's own buffer already puts it a level below the registers on their leaf net,
+    # so the leaf net is tried only when no buffer drives it.
+    set net [$nearest getNet]
+    set chosen ""
+    set chosen_miss 0
+    for {set level 0} {$level <= $sram_clock_levels} {incr level} {
+        set driver [$net getFirstOutput]
+        set buffered [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+        if {$level > 0 || !$buffered} {
+            $input connect $net
+            estimate_parasitics -placement
+            sta::find_timing
+            set leads {}
+            foreach corner {slow fast} {
+                lappend leads [expr {[dict get $reference $corner] - [clock_arrival $name/$sram_clock_pin $corner]}]
+            }
+            $input disconnect
+            puts $report [format "%s from %s, level %d: %.1f ps ahead at slow, %.1f ps at fast" \
+                $name [$net getName] $level {*}$leads]
+            set miss [expr {abs([lindex $leads 0] - $sram_clock_lead)}]
+            if {$chosen eq "" || $miss < $chosen_miss} {
+                set chosen $net
+                set chosen_miss $miss
+            }
+            if {[lindex $leads 0] > $sram_clock_lead} {
+                break
+            }
+        }
+        if {!$buffered} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    $input connect $chosen
+}
+estimate_parasitics -placement
+sta::find_timing
+
+# SRAM CLOCK ARRIVAL
+foreach corner {slow fast} {
+    dict set register_mean $corner [mean_clock_arrival clk $corner]
+}
+foreach sram $srams buffer $sram_buffers {
+    set name [$sram getName]
+    set net [[$buffer findITerm A] getNet]
+    foreach corner {slow fast} {
+        set arrival [clock_arrival $name/$sram_clock_pin $corner]
+        puts $report [format "%s from %s at %s: arrival %.1f ps, %.1f ps ahead of its %d registers, %.1f ps ahead of the mean of all" \
+            $name [$net getName] $corner $arrival \
+            [expr {[mean_arrival [dict get $sram_data_registers $name] $corner] - $arrival}] \
+            [llength [dict get $sram_data_registers $name]] [expr {[dict get $register_mean $corner] - $arrival}]]
+    }
+}
+
+# CONSTRAINTS WITH THE TREE
+set ::clock_tree_built 1
+source $func_sdc
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin -max_buffer_percent $max_buffer_percent
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $max_buffer_percent
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    puts $report [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
+        [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+        [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
+}
+foreach clock {clk pclk} {
+    puts $report [format "%s mean register arrival: slow %.1f ps, fast %.1f ps" $clock \
+        [mean_clock_arrival $clock slow] [mean_clock_arrival $clock fast]]
+}
+
+# The pclk tree should stay within the APB registers' own area.
+set nets [list [[$block findBTerm apb_pclk] getNet]]
+set buffers 0
+set xs {}
+set ys {}
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            incr buffers
+            lappend nets [[$inst findITerm Y] getNet]
+        } else {
+            lassign [$inst getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+}
+set dbu [$block getDbUnitsPerMicron]
+puts $report [format "pclk tree: %d buffers over registers in %.1f x %.1f um" $buffers \
+    [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}] \
+    [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]]
+close $report
+report_clock_skew -setup -scenes slow >> $out/${top}_cts.rpt
+report_clock_skew -hold -scenes fast >> $out/${top}_cts.rpt
+report_clock_latency -scenes slow >> $out/${top}_cts.rpt
+report_clock_latency -scenes fast >> $out/${top}_cts.rpt
+report_cts -out_file $out/${top}_cts_tree.rpt
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} > $out/${top}_cts_timing.rpt
+report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} >> $out/${top}_cts_timing.rpt
+report_design_area > $out/${top}_cts_area.rpt
+report_cell_usage -verbose -file $out/${top}_cts_cells.rpt
+
+save_stage cts

@@ -1,0 +1,94 @@
+source [file join [file dirname [file normalize [info script]]] common.tcl]
+source $flow_dir/config_late.tcl
+
+# An ECO database wins over the routed one it was made from.
+set eco_database $build/eco/${top}_eco.odb
+if {[file exists $eco_database] && [file mtime $eco_database] >= [file mtime $build/route/${top}_route.odb]} {
+    open_stage eco
+} else {
+    open_stage route
+}
+set block [ord::get_db_block]
+set out $build/final
+file mkdir $out
+
+# DATABASE, DEF AND NETLIST
+global_connect
+save_stage final
+write_def $out/${top}_final.def
+
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[get_lib_cells -quiet */[$master getName]] eq ""} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $out/${top}_final.v
+
+# GDS
+# KLayout reads the DEF with the platform's layer map. Its LEF paths are made absolute,
+# because relative ones count from the DEF's folder and a miss drops every routed via with
+# only a warning.
+set channel [open $platform/KLayout/asap7.lyt]
+set technology [read $channel]
+close $channel
+set lef_entries ""
+foreach lef [list $tech_lef {*}$cell_lefs $sram_lef] {
+    append lef_entries "<lef-files>[file normalize $lef]</lef-files>"
+}
+set technology [regsub {<lef-files>.*</lef-files>} $technology $lef_entries]
+set channel [open $out/${top}.lyt w]
+puts -nonewline $channel $technology
+close $channel
+
+set ::env(GDS_ALLOW_EMPTY) $gds_black_boxes
+exec klayout -zz \
+    -rd design_name=$top \
+    -rd in_def=$out/${top}_final.def \
+    -rd in_files=[join $kit_gds " "] \
+    -rd seal_file= \
+    -rd out_file=$out/${top}.gds \
+    -rd tech_file=$out/${top}.lyt \
+    -rd layer_map= \
+    -r $::env(FLOW_HOME)/util/def2stream.py > $out/${top}_stream.log 2>@1
+
+# VIAS AND PICTURE
+# Every via that the DEF routes must reach the GDS as a filled via cell. The picture leaves
+# out the M8 and M9 straps, which would hide the rest.
+set check {
+import re, sys
+import klayout.db as db
+import klayout.lay as lay
+gds, def_file, layer_properties, picture, width = sys.argv[1:6]
+text = open(def_file).read()
+routed = 0
+for section in ("NETS", "SPECIALNETS"):
+    body = text.split("\n%s " % section)[1].split("END %s" % section)[0]
+    routed += len(re.findall(r"\)\s+(?!NEW\b|MASK\b|RECT\b|VIRTUAL\b)([A-Za-z_]\w*)", body))
+layout = db.Layout()
+layout.read(gds)
+top = layout.top_cell()
+streamed = 0
+empty = set()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("VIA"):
+        streamed += instance.cell_inst.size()
+        if instance.cell.is_empty():
+            empty.add(instance.cell.name)
+print("via instances in the GDS: %d, via references in the DEF: %d, empty via cells: %d" % (streamed, routed, len(empty)))
+view = lay.LayoutView()
+view.load_layout(gds, True)
+view.load_layer_props(layer_properties)
+for layer in view.each_layer():
+    layer.visible = not re.search(r"\b(80|85|90|95)/0", layer.source)
+view.max_hier()
+view.zoom_fit()
+box = top.bbox()
+view.save_image(picture, int(width), int(int(width) * box.height() / box.width()))
+if empty or routed == 0 or streamed != routed:
+    sys.exit("routed vias are missing from the GDS")
+}
+exec python3 -c $check $out/${top}.gds $out/${top}_final.def $platform/KLayout/asap7.lyp \
+    $out/${top}.png $picture_width > $out/${top}_gds_check.rpt 2>@1
