@@ -67,5 +67,7 @@ set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
 
 # PLACEMENT
+# Cells and taps fill 48% of the rows on average. A target density of 0.60 lets each stage
+# gather around its SRAMs and still leaves room for repair buffers and routing.
 set place_density 0.60
 set setup_margin 0

@@ -4,16 +4,18 @@ open_stage pdn
 read_sdc constraints/jxl_rf_func.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
-estimate_parasitics -placement
 
 # PORT BUFFERS
 buffer_ports
 
 # GLOBAL PLACEMENT
+# The timing-driven passes keep their repairs. They take about ten minutes each at this
+# size and leave little for setup repair afterwards.
 global_placement -timing_driven -routability_driven -density $place_density
 source $flow_dir/scan_stitch.tcl
 
 # REPAIR
+# Setup is repaired at both corners here. Hold waits for the clock tree.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -36,9 +38,6 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -format end >> $o
 report_checks -path_delay max -scenes slow -fields {fanout capacitance slew} >> $out/${top}_place_timing.rpt
 tee -file $out/${top}_place_area.rpt -quiet {report_design_area}
 tee -file $out/${top}_place_area.rpt -append -quiet {report_cell_usage}
-
-# CONGESTION
-global_route -allow_congestion -congestion_report_file $out/${top}_place_congestion.rpt
 
 # PICTURE
 exec openroad -python -exit [file join $flow_dir .. scripts layout_picture.py] \

@@ -110,6 +110,32 @@ foreach inst $srams {
     incr index
 }
 
+# HALOS AND TAPS
+set crowded 0
+foreach inst $srams {
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * $dbu) - 1}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMax] > [$box xMin] - $halo && [$row_box xMin] < [$box xMax] + $halo \
+                && [$row_box yMax] > [$box yMin] - $halo && [$row_box yMin] < [$box yMax] + $halo} {
+            incr crowded
+        }
+    }
+}
+check {$crowded == 0} "no row within the $macro_halo um halo of an SRAM ($crowded rows)"
+set taps 0
+set other_taps {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+        incr taps
+        if {[[$inst getMaster] getName] ne $tap_master} {
+            dict set other_taps [[$inst getMaster] getName] 1
+        }
+    }
+}
+check {$taps > 0 && [dict size $other_taps] == 0} [string trim "$taps taps, all $tap_master [dict keys $other_taps]"]
+
 # PAIRS AND CHANNELS
 foreach {group members} $sram_groups {
     if {[llength $members] != 4} {
