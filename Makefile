@@ -34,7 +34,7 @@ ROUTE_STAMP := $(BUILD)/route/.stamp.$(ROUTE_KEY)
 FINISH_STAMP := $(BUILD)/final/.stamp.$(FINISH_KEY)
 VIEWS_STAMP := $(BUILD)/views/.stamp.$(VIEWS_KEY)
 
-.PHONY: synth floorplan pdn place cts route finish views eco signoff checks test vectors
+.PHONY: synth floorplan pdn place cts route finish views eco signoff checks scan-shift four-state latency-note test vectors
 
 # STAGES
 synth: $(SYNTH_STAMP)
@@ -114,9 +114,19 @@ checks: $(PLACE_STAMP)
 	DB=$(BUILD)/floorplan/jxl_rf_floorplan.odb openroad -exit scripts/check_fanout.tcl
 	DB=$(BUILD)/place/jxl_rf_place.odb openroad -exit scripts/check_vt.tcl
 
+scan-shift: $(CTS_STAMP)
+	python3 scripts/scan_shift.py --database $(BUILD)/cts/jxl_rf_cts.odb
+
+four-state: $(SYNTH_STAMP)
+	python3 scripts/four_state.py
+
+latency-note:
+	python3 scripts/latency_note.py
+
 signoff: $(VIEWS_STAMP)
-	$(MAKE) checks
+	$(MAKE) checks four-state latency-note
 	DB=$(BUILD)/final/jxl_rf_final.odb openroad -exit scripts/check_vt.tcl
+	python3 scripts/scan_shift.py --database $(BUILD)/final/jxl_rf_final.odb
 	signoff run signoff/jxl_rf.toml -j $(THREADS) --out build/signoff/jxl_rf
 
 vectors:
