@@ -242,6 +242,14 @@ Six ``fakeram_256x128`` macros (16.72 x 84 um) stand behind ``rf_sram_256x128``.
 Floorplan
 ---------
 
+Trial synthesis gave twice the estimate below, so the outline was recomputed from the scan netlist at N = 3 (RTL of commit 1c15cf0), which we propose to freeze:
+
+- standard cells 14,262.9 um2, taps 142.4 um2 and SRAMs 8,426.9 um2, 22,832.2 um2 in all,
+- core at 56%: 22,832.2 / 0.56 = 40,771 um2, on the placement grid 255.312 x 159.840 um (40,809 um2, aspect 1.597, utilization 55.95%),
+- core margins of 2.16 um on every side, for a die of 259.632 x 164.160 um (42,621 um2).
+
+``flow/config.tcl`` fixes these numbers once the freeze is agreed. The plan's first estimate follows.
+
 The standard cells were estimated at 7,150 um2 (about 7,500 scan flops at 0.36 um2, of which the windows take 2,600, and 42,500 logic cells at 0.1 um2), the taps at 165 um2 and the six SRAMs at 8,430 um2. Utilization is cells, taps and SRAMs over the core, measured on the scan netlist at the floorplan. At 56% the core is about 28,100 um2, or 212 x 133 um at 1.6:1. The outline is recomputed from trial synthesis and fixed at RTL freeze.
 
 - The SRAMs form one row along the north edge, flush with it, in data-flow order from west to east. Gaborish's SRAM (MY, pins east) is at the west edge, then the pass 0 pair (MY and R0, pins facing across a 16 um channel), the pass 1 pair in the same way, and pass 2's SRAM (R0, pins west) at the east edge. No SRAM is rotated, because its M4 pins would then leave across the M4 direction.

@@ -12,7 +12,7 @@ N    Cells     Cells without buffers   Flops  Area (um2)  WNS (ps)
 6    152,982   145,467                 15,426 27,482      -134
 ==== ========= ======================= ====== =========== ========
 
-The area includes the six SRAMs (8,427 um2). N = 3 comes nearest to the planned 50,000 placed cells and meets the throughput with the least latency, so we keep it. N = 4 and 6 were not simulated for latency (review finding R6), since their size already rules them out. N = 6 would also break the synthesized-size bar of 150,000 cells.
+The table comes from an RTL copy taken shortly before commit 1c15cf0. ``make synth`` on that commit gives 106,475 cells, 100,891 without buffers and ties, 11,455 flops and 21,339 um2 at N = 3. The area includes the six SRAMs (8,427 um2). N = 3 comes nearest to the planned 50,000 placed cells and meets the throughput with the least latency, so we keep it. N = 4 and 6 were not simulated for latency (review finding R6), since their size already rules them out. N = 6 would also break the synthesized-size bar of 150,000 cells.
 
 Every N is about twice the plan's estimate. At N = 3 the standard cells take 12,912 um2 against the estimated 7,150, and there are 11,455 flops against 7,500. Most of the difference is arithmetic, measured per stage with the same recipe:
 

@@ -4,20 +4,27 @@
 
 ![Placed layout](runs/img/02_place.png)
 
-The design is not signed off. The table gives each target of the specification against the latest measured result. Every figure names the run record in `runs/` that made it.
+The design is not signed off. The table gives each target of the specification against the latest measured result, with the run record in `runs/` that made it. Figures that rest on the SRAM's typical-only model are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, with OCV | 943 ps, WNS >= 0 | placed: WNS -0.02 ps, TNS -0.02 ps | [02](runs/02_placement.rst) |
-| Throughput | 265 Mpixel/s | 265.15 Mpixel/s (bench `workload`) | [02](runs/02_placement.rst) |
-| Fixed latency | 28 W + 120 cycles | 14 cycles of slack (bench, every paced run) | [02](runs/02_placement.rst) |
-| Placed cells | about 50,000 | 116,570 with 4,883 taps (placed) | [01](runs/01_trial_synthesis.rst), [02](runs/02_placement.rst) |
-| Starting utilization | 56% | 55.95% at the floorplan, core 255.3 x 159.8 um | [02](runs/02_placement.rst) |
-| SLVT share | at most 32% of cells | 0% (placed) | [02](runs/02_placement.rst) |
-| Window and sigma register fanout | at most 24 loads | see run record | [02](runs/02_placement.rst) |
-| Hold at FF, routing, DRC, LVS, IR drop, power | specification limits | not run yet | |
+| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | after the clock tree: WNS -0.2 ps, TNS -0.2 ps (estimate) | [03](runs/03_clock_tree.rst), 7da8774 |
+| Hold at SS and FF | WNS >= 0 | after the clock tree: +25.6 ps at SS, +16.2 ps at FF (estimate) | [03](runs/03_clock_tree.rst), 7da8774 |
+| Throughput | 265 Mpixel/s | 265.15 Mpixel/s (bench `workload`) | bench, 1c15cf0 |
+| Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width | [latency note](doc/latency.rst), 31b228f |
+| Placed cells | about 50,000 | 116,570 with 4,883 taps | [02](runs/02_placement.rst), 957067b |
+| Starting utilization | 56% | 55.95% at the floorplan | [02](runs/02_placement.rst), 957067b |
+| Outline | rectangle about 1.6:1 | core 255.312 x 159.840 um, die 259.632 x 164.160 um (1.597) | [02](runs/02_placement.rst), 957067b |
+| SLVT share | at most 32% of cells | 0.04% placed | [02](runs/02_placement.rst), 957067b |
+| Window and sigma fanout | at most 24 loads | at most 7 (synthesized netlist) | [02](runs/02_placement.rst), 957067b |
+| Scan | 8 chains, clocks not mixed | 8 chains, 11,451 flops, shift simulation passes on every chain | `make scan-shift`, 31b228f |
+| Routing, DRC, LVS, IR drop, power | specification limits | not measured yet | |
 
 What is open is listed in `signoff/pending`, each item with its figure.
+
+## RTL freeze
+
+We propose to freeze the RTL at commit 1c15cf0 (no RTL file has changed since). The outline that 56% utilization gives for its scan netlist at 1.6:1 is a core of 255.312 x 159.840 um with 2.16 um margins, a die of 259.632 x 164.160 um (42,621 um2). The derivation is in the plan, Floorplan.
 
 ## Layout of the repository
 
@@ -44,6 +51,6 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the sign-off checks of the RTL and bench (`signoff run signoff/jxl_rf.toml --only lock,design,bench`), the flow through placement, `signoff run --early` on the placed database, and the floorplan check. Single stages are `make synth`, `make floorplan`, `make pdn` and `make place`. A stage is redone when the content of its inputs changes. `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model.
+It runs the sign-off checks of the RTL and bench with coverage and mutants (`signoff run signoff/jxl_rf.toml --only lock,design,bench,coverage,mutants`), the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the fanout and SLVT checks. Single stages are `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make finish` and `make views`. `make signoff` builds to GDS and runs the whole sign-off with the project's own checks (`make scan-shift`, `make four-state`, `make latency-note`). A stage is redone when the content of its inputs changes. `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model.
 
 `build/` holds every generated file and may be a link to a cache folder.
