@@ -12,7 +12,7 @@ Pixel format
 
 A pixel is three 12-bit two's complement channels in one 36-bit word: X in bits 11:0, Y in bits 23:12 and B in bits 35:24. Every value in this document is an integer. Weights are Q1.7 (128 is 1.0).
 
-Two helpers are used below. For an integer ``v`` and a shift ``s >= 1``, ``rnd(v, s)`` rounds ``v / 2^s`` half away from zero::
+Two functions are used below. For an integer ``v`` and a shift ``s >= 1``, ``rnd(v, s)`` rounds ``v / 2^s`` half away from zero::
 
     rnd(v, s) = sign(v) * ((|v| + 2^(s-1)) >> s)
 

@@ -59,7 +59,7 @@ estimate_parasitics -placement
 # The buffer's input joins the tree at the net of the nearest register that shared the
 # SRAM's clock, or a few levels above it, wherever the lead at the slow corner over the
 # registers that write the SRAM or capture its data comes closest to the wanted one.
-# Arrivals are the midpoint of early and late, as the SDC's helper takes them for the
+# Arrivals are the midpoint of early and late, as the SDC's arrival procedure takes them for the
 # port budgets.
 proc clock_arrival {pin_name corner} {
     set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]

@@ -25,7 +25,7 @@ At SS with scan flops, clock gates, 5% derates, the SRAM's 10% derate and 28 ps 
     u_pass0.skip_slot/D (SDFHx1_ASAP7_75t_L)  886.20  886.19    0.01 (MET)
     u_input.bank_used[0]/D (SDFHx1_ASAP7_75t_L)  878.57  876.09    2.48 (MET)
 
-The worst path runs from the shadow skip threshold through the sigma store's read multiplexer (99 entries) into each pass's skip flag, 28 cells deep. It is the next RTL candidate if the clock tree costs slack there. The issue's bar for this stage is -47 ps.
+The worst path runs from the shadow skip threshold through the sigma store's read multiplexer (99 entries) into each pass's skip flag, 28 cells deep. It is the next RTL candidate if the clock tree costs slack there. The bar for this stage is -47 ps, 5% of the period.
 
 ======================== =========================
 Figure                   Value
