@@ -18,7 +18,9 @@ The design is not signed off. The table gives each target of the specification a
 | SLVT share | at most 32% of cells | 0.04% placed | [02](runs/02_placement.rst), 957067b |
 | Window and sigma fanout | at most 24 loads | at most 7 (synthesized netlist) | [02](runs/02_placement.rst), 957067b |
 | Scan | 8 chains, clocks not mixed | 8 chains, 11,451 flops, shift simulation passes on every chain | `make scan-shift`, 31b228f |
-| Routing, DRC, LVS, IR drop, power | specification limits | not measured yet | |
+| Routing | no overflow, no DRC marker, M1 to M7 | global route: 0 overflow, then setup -0.01 ps and hold +15.0 ps; detailed routing killed for memory | [04](runs/04_route_memory.rst), 7da8774 |
+| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 98.4% branches; 25 of 30 and 20 of 20 (open) | CI, 163acbe |
+| DRC, LVS, IR drop, power, full sign-off | specification limits | not run yet | |
 
 What is open is listed in `signoff/pending`, each item with its figure.
 
