@@ -47,8 +47,8 @@ S4      medium   The bank counter restarted at every strip, so the next         
 S5      medium   After a misplaced ``pix_in_last`` the next strip entered at    Padding positions of value zero complete the row before the    bench ``last`` (last at row 20,
                  column 0 while the old row was incomplete, so row 19 came out  next strip enters, and the model applies the same padding      column 5)
                  scrambled
-S6      medium   A strip shorter than 8 rows advances the sigma bank counter    After a short strip the next strip waits with flush rows until no bench run yet, listed in
-                 by one block row, so the next strip's first block row can      the bank it will write is free                                 ``signoff/pending``
+S6      medium   A strip shorter than 8 rows advances the sigma bank counter    After a short strip the next strip waits with flush rows until bench ``last`` (two short strips,
+                 by one block row, so the next strip's first block row can      the bank it will write is free                                 then a strip without apply)
                  take the bank that pass 2 still reads for the strip before
 ======= ======== ============================================================== ============================================================== =====================================
 

@@ -48,8 +48,8 @@ Run             Case                                                 Bench behav
                                                                      a first apply of other values, and sent when ``apply_pending``
                                                                      clears. D runs back to back with C
 ``last``        W = 16: A with ``pix_in_last`` at row 20 column 5,   input paced, output unstalled. Checks ``protocol_error``
-                B back to back, C of 4 rows (values not specified),
-                D normal
+                B back to back, C of 4 rows and E of 3 rows (values
+                not specified), D of 8 rows without apply
 ``reset_core``  A, B and C with W = 16, each applied                 ``rst_n`` in the middle of A with ``pix_out_ready`` held low;
                                                                      a pixel offered in the first cycle after the reset ends must
                                                                      wait for the apply; B and C then compared in full; A compared

@@ -10,8 +10,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The M9 straps are the block pins of both nets. M7 carries only the drop from M8 to M6
-# under each M9 strap, because pdngen builds no stacked via from M5 or M6 to M8 across the
-# rows.
+# under each M9 strap, because pdngen builds no stacked via from M5 to M8 over the rows.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch $rail_pitch -offset 0 -followpins

@@ -198,8 +198,9 @@ def case_apply(rng):
 
 def case_last(rng):
     regs = registers(16, scales=TUNED_SCALES, mult=TUNED_MULT)
-    # Protocol error clears at an apply, so D is applied again with the same values.
-    layout = ((21, 20 * 16 + 6, APPLY), (8, 8 * 16, 0), (4, 4 * 16, UNSPECIFIED), (8, 8 * 16, APPLY))
+    # C and E are short strips back to back, so D must wait for the sigma bank that pass 2
+    # still reads for B. D carries no apply, which would drain the pipeline first.
+    layout = ((21, 20 * 16 + 6, APPLY), (8, 8 * 16, 0), (4, 4 * 16, UNSPECIFIED), (3, 3 * 16, UNSPECIFIED), (8, 8 * 16, 0))
     strips = []
     for rows, count, flags in layout:
         strips.append(make_strip(rng, regs, rows, flags, count=count))
