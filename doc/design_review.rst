@@ -48,8 +48,8 @@ S5      medium   After a misplaced ``pix_in_last`` the next strip entered at    
                  column 0 while the old row was incomplete, so row 19 came out  next strip enters, and the model applies the same padding      column 5)
                  scrambled
 S6      medium   A strip shorter than 8 rows advances the sigma bank counter    After a short strip the next strip waits with flush rows until bench ``last`` (two short strips,
-                 by one block row, so the next strip's first block row can      the bank it will write is free                                 then a strip without apply)
-                 take the bank that pass 2 still reads for the strip before
+                 by one block row, so the next strip's first block row can      the bank it will write is free, with ``pix_in_ready`` low      then a strip without apply), with
+                 take the bank that pass 2 still reads for the strip before     so that no accepted pixel waits                                its latency figure
 ======= ======== ============================================================== ============================================================== =====================================
 
 These cases were worked through and held: the SRAM read, capture and write within one slot at N = 3, the 14 lines in six SRAMs, mirroring at line ends and at H = 8 and W = 16, stage-enable changes between strips, stalls within a slot, the request and acknowledge handshake under ``rst_n`` alone, scan entry, the SRAM read path, SRAM input hold at the fast corner, the port budgets, pin counts on each edge and the window and sigma fanout.

@@ -135,7 +135,7 @@ The stages take one pixel position per slot. A position is either a pixel that w
 - Back-to-back strips follow each other with no empty slot: the first rows of the next strip run in the slots in which the old strip's last rows are produced. Each stage mirrors by its own row count, so the two strips do not mix.
 - There is one output pixel for each accepted input pixel, in input order. ``pix_out_last`` is set on the output pixel of the input pixel that carried ``pix_in_last``.
 - A strip shorter than 8 rows also sets the protocol error bit. Its output count and ``pix_out_last`` follow the rules above, but its pixel values are not specified. The strips after it are filtered normally.
-- After a strip shorter than 8 rows the sigma bank counter can come round to a bank that pass 2 still reads for an earlier strip. The next strip then waits, with flush rows, until that bank is free. With strips of 8 rows or more this never happens, since a bank is reused only three block rows later.
+- After a strip shorter than 8 rows the sigma bank counter can come round to a bank that pass 2 still reads for an earlier strip. The next strip then waits, with flush rows and ``pix_in_ready`` low, until that bank is free. With strips of 8 rows or more this never happens, since a bank is reused only three block rows later.
 
 Configuration is taken only between strips, with the pipeline empty (see :doc:`interface`), so W and every weight are constant within a strip.
 
@@ -242,7 +242,7 @@ Six ``fakeram_256x128`` macros (16.72 x 84 um) stand behind ``rf_sram_256x128``.
 Floorplan
 ---------
 
-Trial synthesis gave twice the estimate below, so the outline was recomputed from the scan netlist at N = 3 (RTL of commit 1c15cf0), which we propose to freeze:
+Trial synthesis gave twice the estimate below, so the outline was recomputed from the scan netlist at N = 3 (RTL of commit 1c15cf0). We propose to freeze that RTL with one later change to the ready logic of ``rf_input``, which adds a few gates:
 
 - standard cells 14,262.9 um2, taps 142.4 um2 and SRAMs 8,426.9 um2, 22,832.2 um2 in all,
 - core at 56%: 22,832.2 / 0.56 = 40,771 um2, on the placement grid 255.312 x 159.840 um (40,809 um2, aspect 1.597, utilization 55.95%),

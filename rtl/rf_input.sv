@@ -246,7 +246,7 @@ module rf_input (
 
   // Seen from the registered flags, a bank freed in this cycle still counts as used. Ready then
   // rises one cycle late, which keeps the counters off the path from pix_in_valid.
-  assign blocked_after = mode_after == MODE_IDLE
+  assign blocked_after = !open_after
                       && (bank_used[next_bank(bank_after)]
                           || (consume && candidate_bank == next_bank(bank_after)));
 
@@ -254,9 +254,11 @@ module rf_input (
                 && (shadow_valid || apply_take)
                 && !(apply_request && !apply_take && !open_after);
 
-  // A waiting last pixel off column W-1 is followed by padding, so no pixel may follow it yet
-  assign ready_next = allowed && (!full_after || (slot_next_ok && !blocked_after
-                                                  && !(last_after && x_after != last_column)));
+  // Once a strip's last pixel is taken, ready stays low while the next strip's bank is in use,
+  // so that the next strip's first pixel is not accepted only to wait behind the flush rows. A waiting last pixel off
+  // column W-1 is followed by padding, so no pixel may follow it yet.
+  assign ready_next = allowed && !blocked_after
+                   && (!full_after || (slot_next_ok && !(last_after && x_after != last_column)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

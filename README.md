@@ -11,7 +11,7 @@ The design is not signed off. The table gives each target of the specification a
 | Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | after the clock tree: WNS -0.2 ps, TNS -0.2 ps (estimate) | [03](runs/03_clock_tree.rst), 7da8774 |
 | Hold at SS and FF | WNS >= 0 | after the clock tree: +25.6 ps at SS, +16.2 ps at FF (estimate) | [03](runs/03_clock_tree.rst), 7da8774 |
 | Throughput | 265 Mpixel/s | 265.15 Mpixel/s (bench `workload`) | bench, 1c15cf0 |
-| Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width; -114 cycles for the strip after two short strips (bench `last`, open) | [latency note](doc/latency.rst), 31b228f |
+| Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width and in every paced bench run | [latency note](doc/latency.rst), 31b228f |
 | Placed cells | about 50,000 | 116,570 with 4,883 taps | [02](runs/02_placement.rst), 957067b |
 | Starting utilization | 56% | 55.95% at the floorplan | [02](runs/02_placement.rst), 957067b |
 | Outline | rectangle about 1.6:1 | core 255.312 x 159.840 um, die 259.632 x 164.160 um (1.597) | [02](runs/02_placement.rst), 957067b |
@@ -26,7 +26,7 @@ What is open is listed in `signoff/pending`, each item with its figure.
 
 ## RTL freeze
 
-We propose to freeze the RTL at commit 1c15cf0 (no RTL file has changed since). The outline that 56% utilization gives for its scan netlist at 1.6:1 is a core of 255.312 x 159.840 um with 2.16 um margins, a die of 259.632 x 164.160 um (42,621 um2). The derivation is in the plan, Floorplan.
+We propose to freeze the RTL as of the commit that holds `pix_in_ready` low for a busy sigma bank (run record 05), the only RTL change since commit 1c15cf0. The outline that 56% utilization gives for the scan netlist of 1c15cf0 at 1.6:1 is a core of 255.312 x 159.840 um with 2.16 um margins, a die of 259.632 x 164.160 um (42,621 um2). The derivation is in the plan, Floorplan. The change adds a few gates, and the next floorplan run confirms the utilization on the frozen netlist.
 
 ## Layout of the repository
 
