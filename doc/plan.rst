@@ -242,11 +242,11 @@ Six ``fakeram_256x128`` macros (16.72 x 84 um) stand behind ``rf_sram_256x128``.
 Floorplan
 ---------
 
-Trial synthesis gave twice the estimate below, so the outline was recomputed from the scan netlist at N = 3 (RTL of commit 1c15cf0). We propose to freeze that RTL with one later change to the ready logic of ``rf_input``, which adds a few gates:
+Trial synthesis gave twice the estimate below, so the outline was recomputed from the scan netlist at N = 3. For the RTL of commit 6ddfbc2, which we propose to freeze, the floorplan stage measured:
 
-- standard cells 14,262.9 um2, taps 142.4 um2 and SRAMs 8,426.9 um2, 22,832.2 um2 in all,
-- core at 56%: 22,832.2 / 0.56 = 40,771 um2, on the placement grid 255.312 x 159.840 um (40,809 um2, aspect 1.597, utilization 55.95%),
-- core margins of 2.16 um on every side, for a die of 259.632 x 164.160 um (42,621 um2).
+- standard cells 14,212.1 um2, taps 142.4 um2 (4,883 cells) and SRAMs 8,426.9 um2, 22,781.4 um2 in all,
+- core at 56%: 22,801.7 / 0.56 = 40,717 um2 with the first pass's tap estimate, on the placement grid 254.718 x 159.840 um (aspect 1.594, utilization 55.95% with the real taps),
+- core margins of 2.16 um on every side, for a die of 259.038 x 164.160 um (42,524 um2).
 
 ``flow/config.tcl`` fixes these numbers once the freeze is agreed. The plan's first estimate follows.
 

@@ -26,7 +26,7 @@ What is open is listed in `signoff/pending`, each item with its figure.
 
 ## RTL freeze
 
-We propose to freeze the RTL as of the commit that holds `pix_in_ready` low for a busy sigma bank (run record 05), the only RTL change since commit 1c15cf0. The outline that 56% utilization gives for the scan netlist of 1c15cf0 at 1.6:1 is a core of 255.312 x 159.840 um with 2.16 um margins, a die of 259.632 x 164.160 um (42,621 um2). The derivation is in the plan, Floorplan. The change adds a few gates, and the next floorplan run confirms the utilization on the frozen netlist.
+We propose to freeze the RTL at commit 6ddfbc2. The outline that 56% utilization gives for its scan netlist at 1.6:1, measured by the floorplan stage of the CI run of that commit, is a core of 254.718 x 159.840 um (40,717 um2, aspect 1.594) with 2.16 um margins, a die of 259.038 x 164.160 um (42,524 um2). The same run placed the design at WNS -2.1 ps, TNS -3.9 ps at SS. The derivation is in the plan, Floorplan.
 
 ## Layout of the repository
 
