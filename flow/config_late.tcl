@@ -25,7 +25,8 @@ set route_hold_margin 15
 set max_buffer_percent 20
 
 # GLOBAL ROUTE
-# Share of each layer's tracks held back from the global router.
+# Share of each layer's tracks held back from the global router. M2 carries the pin access
+# of every cell beside its rails, so it keeps the largest reserve for the detailed router.
 set route_layer_adjustments {
     M2 0.45
     M3 0.30
@@ -54,7 +55,8 @@ foreach flavor {L R SL} {
 set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # ECO
-# Parasitics come from the sign-off run, one file for each of its corners.
+# Parasitics come from the sign-off run, one file for each of its corners. The margins
+# cover the gap between the global routing estimates that repair works from and those files.
 set eco_parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "build/signoff/jxl_rf/parasitics"}]
 set eco_spef_files {slow SS.spef fast FF.spef}
 set eco_setup_margin 5

@@ -59,7 +59,7 @@ estimate_parasitics -placement
 # The buffer's input joins the tree at the net of the nearest register that shared the
 # SRAM's clock, or a few levels above it, wherever the lead at the slow corner over the
 # registers that write the SRAM or capture its data comes closest to the wanted one.
-# Arrivals are the midpoint of early and late, as the SDC's arrival procedure takes them for the
+# Arrivals are the midpoint of early and late, as the SDC's helper takes them for the
 # port budgets.
 proc clock_arrival {pin_name corner} {
     set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
@@ -75,6 +75,59 @@ proc mean_arrival {pin_names corner} {
         set total [expr {$total + [clock_arrival $name $corner]}]
     }
     return [expr {$total / [llength $pin_names]}]
+}
+
+# A lead chosen on incrementally updated timing once read 62 ps less when measured again,
+# so every measurement here follows a full update.
+proc update_clock_timing {} {
+    estimate_parasitics -placement
+    sta::find_timing -full_update
+}
+
+# The SRAM's own buffer already puts it a level below the registers on their leaf net,
+# so the leaf net is tried only when no buffer drives it.
+proc choose_sram_tap {sram buffer net} {
+    global report sram_clock_pin sram_clock_lead sram_clock_levels sram_data_registers
+    set name [$sram getName]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    update_clock_timing
+    set reference {}
+    foreach corner {slow fast} {
+        dict set reference $corner [mean_arrival [dict get $sram_data_registers $name] $corner]
+    }
+    set chosen ""
+    set chosen_miss 0
+    for {set level 0} {$level <= $sram_clock_levels} {incr level} {
+        set driver [$net getFirstOutput]
+        set buffered [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+        if {$level > 0 || !$buffered} {
+            $input connect $net
+            update_clock_timing
+            set leads {}
+            foreach corner {slow fast} {
+                lappend leads [expr {[dict get $reference $corner] - [clock_arrival $name/$sram_clock_pin $corner]}]
+            }
+            $input disconnect
+            puts $report [format "%s from %s, level %d: %.1f ps ahead at slow, %.1f ps at fast" \
+                $name [$net getName] $level {*}$leads]
+            set miss [expr {abs([lindex $leads 0] - $sram_clock_lead)}]
+            if {$chosen eq "" || $miss < $chosen_miss} {
+                set chosen $net
+                set chosen_miss $miss
+            }
+            if {[lindex $leads 0] > $sram_clock_lead} {
+                break
+            }
+        }
+        if {!$buffered} {
+            break
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    $input connect $chosen
 }
 
 set clock_master [[ord::get_db] findMaster $clock_buffer]
@@ -99,10 +152,10 @@ foreach sram $srams {
     lappend sram_buffers $buffer
 }
 detailed_placement
-estimate_parasitics -placement
-sta::find_timing
+update_clock_timing
 
 set sram_data_registers {}
+set sram_taps {}
 foreach sram $srams buffer $sram_buffers {
     set name [$sram getName]
     set writers [get_fanin -to [get_pins "$name/addr_in* $name/wd_in* $name/ce_in $name/we_in"] \
@@ -115,10 +168,6 @@ foreach sram $srams buffer $sram_buffers {
         }
     }
     dict set sram_data_registers $name $names
-    set reference [dict create]
-    foreach corner {slow fast} {
-        dict set reference $corner [mean_arrival $names $corner]
-    }
 
     set pin [$sram findITerm $sram_clock_pin]
     lassign [$pin getAvgXY] found x y
@@ -134,50 +183,38 @@ foreach sram $srams buffer $sram_buffers {
             set best_distance $distance
         }
     }
-    set input [$buffer findITerm A]
     if {$nearest eq ""} {
-        $input connect [$block findNet [dict get $sram_nets $name]]
+        [$buffer findITerm A] connect [$block findNet [dict get $sram_nets $name]]
         puts $report "$name: no register shared its clock net, so its buffer hangs on [dict get $sram_nets $name]"
         continue
     }
+    dict set sram_taps $name [[$nearest getNet] getName]
+    choose_sram_tap $sram $buffer [$nearest getNet]
+}
 
-    # The SRAM's own buffer already puts it a level below the registers on their leaf net,
-    # so the leaf net is tried only when no buffer drives it.
-    set net [$nearest getNet]
-    set chosen ""
-    set chosen_miss 0
-    for {set level 0} {$level <= $sram_clock_levels} {incr level} {
-        set driver [$net getFirstOutput]
-        set buffered [expr {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]}]
-        if {$level > 0 || !$buffered} {
-            $input connect $net
-            estimate_parasitics -placement
-            sta::find_timing
-            set leads {}
-            foreach corner {slow fast} {
-                lappend leads [expr {[dict get $reference $corner] - [clock_arrival $name/$sram_clock_pin $corner]}]
-            }
-            $input disconnect
-            puts $report [format "%s from %s, level %d: %.1f ps ahead at slow, %.1f ps at fast" \
-                $name [$net getName] $level {*}$leads]
-            set miss [expr {abs([lindex $leads 0] - $sram_clock_lead)}]
-            if {$chosen eq "" || $miss < $chosen_miss} {
-                set chosen $net
-                set chosen_miss $miss
-            }
-            if {[lindex $leads 0] > $sram_clock_lead} {
-                break
-            }
-        }
-        if {!$buffered} {
-            break
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
+# CONSTRAINTS WITH THE TREE
+set ::clock_tree_built 1
+source $func_sdc
+
+# REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $cts_setup_margin -max_buffer_percent $max_buffer_percent
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $max_buffer_percent
+detailed_placement
+
+# SRAM TAPS AFTER REPAIR
+# Each tap is chosen again once repair and legalization are done and every SRAM is on the
+# tree, and hold is repaired once more for any tap that moved.
+foreach sram $srams buffer $sram_buffers {
+    if {[dict exists $sram_taps [$sram getName]]} {
+        choose_sram_tap $sram $buffer [$block findNet [dict get $sram_taps [$sram getName]]]
     }
-    $input connect $chosen
 }
 estimate_parasitics -placement
-sta::find_timing
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $max_buffer_percent
+detailed_placement
+check_placement -verbose
+update_clock_timing
 
 # SRAM CLOCK ARRIVAL
 foreach corner {slow fast} {
@@ -195,19 +232,7 @@ foreach sram $srams buffer $sram_buffers {
     }
 }
 
-# CONSTRAINTS WITH THE TREE
-set ::clock_tree_built 1
-source $func_sdc
-
-# REPAIR
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $cts_setup_margin -max_buffer_percent $max_buffer_percent
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $max_buffer_percent
-detailed_placement
-check_placement -verbose
-
 # REPORTS
-estimate_parasitics -placement
 foreach corner {slow fast} {
     puts $report [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
         [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \

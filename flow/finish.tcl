@@ -55,13 +55,13 @@ exec klayout -zz \
     -r $::env(FLOW_HOME)/util/def2stream.py > $out/${top}_stream.log 2>@1
 
 # VIAS AND PICTURE
-# Every via that the DEF routes must reach the GDS as a filled via cell. The picture leaves
-# out the M8 and M9 straps, which would hide the rest.
+# Every via that the DEF routes must reach the GDS as a filled via cell. The picture shows
+# M3 to M7 only, since the rails and the M8 and M9 straps would hide the rest.
 set check {
 import re, sys
 import klayout.db as db
 import klayout.lay as lay
-gds, def_file, layer_properties, picture, width = sys.argv[1:6]
+gds, def_file, picture, width = sys.argv[1:5]
 text = open(def_file).read()
 routed = 0
 for section in ("NETS", "SPECIALNETS"):
@@ -79,10 +79,17 @@ for instance in top.each_inst():
             empty.add(instance.cell.name)
 print("via instances in the GDS: %d, via references in the DEF: %d, empty via cells: %d" % (streamed, routed, len(empty)))
 view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
 view.load_layout(gds, True)
-view.load_layer_props(layer_properties)
-for layer in view.each_layer():
-    layer.visible = not re.search(r"\b(80|85|90|95)/0", layer.source)
+view.clear_layers()
+for number, color in ((30, 0xe03030), (40, 0x20a020), (50, 0xe0a000), (60, 0x9030e0), (70, 0x00b0b0)):
+    layer = lay.LayerPropertiesNode()
+    layer.source = "%d/0@1" % number
+    layer.fill_color = color
+    layer.frame_color = color
+    layer.dither_pattern = 1
+    view.insert_layer(view.end_layers(), layer)
 view.max_hier()
 view.zoom_fit()
 box = top.bbox()
@@ -90,5 +97,4 @@ view.save_image(picture, int(width), int(int(width) * box.height() / box.width()
 if empty or routed == 0 or streamed != routed:
     sys.exit("routed vias are missing from the GDS")
 }
-exec python3 -c $check $out/${top}.gds $out/${top}_final.def $platform/KLayout/asap7.lyp \
-    $out/${top}.png $picture_width > $out/${top}_gds_check.rpt 2>@1
+exec python3 -c $check $out/${top}.gds $out/${top}_final.def $out/${top}.png $picture_width > $out/${top}_gds_check.rpt 2>@1

@@ -4,7 +4,6 @@ source $flow_dir/config_late.tcl
 open_stage cts
 set ::clock_tree_built 1
 read_sdc $func_sdc
-set block [ord::get_db_block]
 set out $build/route
 file mkdir $out
 
@@ -58,29 +57,31 @@ detailed_route \
 save_stage route
 
 # REPORTS
-set report [open $out/${top}_route.rpt w]
-foreach {name file} [list "Global route overflow markers" $out/${top}_route_congestion_repair.rpt \
-        "Detailed route violations" $out/${top}_route_drc.rpt] {
+# The global router writes its report only where it overflows, while the detailed router
+# always writes one.
+proc count_markers {file} {
     set count 0
-    if {[file exists $file]} {
-        set channel [open $file]
-        foreach line [split [read $channel] "\n"] {
-            if {[string match "violation type:*" [string trim $line]]} {
-                incr count
-            }
+    set channel [open $file]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr count
         }
-        close $channel
     }
-    puts $report "$name: $count"
+    close $channel
+    return $count
 }
-set length 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-        set length [expr {$length + [$wire getLength]}]
-    }
+
+set overflow 0
+if {[file exists $out/${top}_route_congestion_repair.rpt]} {
+    set overflow [count_markers $out/${top}_route_congestion_repair.rpt]
 }
-puts $report [format "Signal wire length: %.0f um" [expr {double($length) / [$block getDbUnitsPerMicron]}]]
+set report [open $out/${top}_route.rpt w]
+puts $report "Global route overflow markers: $overflow"
+puts $report "Detailed route violations: [count_markers $out/${top}_route_drc.rpt]"
+close $report
+utl::redirectFileAppendBegin $out/${top}_route.rpt
+report_wire_length -summary -detailed_route
+utl::redirectFileEnd
 
 # TIMING WITH EXTRACTED PARASITICS
 # ASAP7 has one set of extraction rules, so both corners read the same parasitics.
@@ -90,6 +91,7 @@ write_spef $out/${top}_route.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $out/${top}_route.spef
 }
+set report [open $out/${top}_route.rpt a]
 foreach corner {slow fast} {
     puts $report [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
         [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \

@@ -44,6 +44,8 @@ close $channel
 foreach code {SS FF} {
     set script $out/${top}_${code}_model.tcl
     set channel [open $script w]
+    puts $channel "suppress_message STA 1111"
+    puts $channel "suppress_message STA 1212"
     puts $channel "read_db [file normalize $build/final/${top}_final.odb]"
     foreach file [kit_liberty $code] {
         puts $channel "read_liberty [file normalize $file]"
@@ -65,6 +67,8 @@ foreach code {SS FF} {
 # SHIFT MODE SDC
 set script $out/${top}_shift_sdc.tcl
 set channel [open $script w]
+puts $channel "suppress_message STA 1111"
+puts $channel "suppress_message STA 1212"
 puts $channel "read_db [file normalize $build/final/${top}_final.odb]"
 foreach file [kit_liberty SS] {
     puts $channel "read_liberty [file normalize $file]"
