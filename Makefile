@@ -12,7 +12,7 @@ export BUILD THREADS NEIGHBORS_PER_CYCLE FLOW_HOME
 key = $(firstword $(shell (echo '$(2)'; cat $(sort $(wildcard $(1)))) | sha256sum))
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SDC := constraints/jxl_rf_func.sdc constraints/jxl_rf_shift.sdc
+SDC := constraints/jxl_rf_flow.sdc constraints/jxl_rf_func.sdc constraints/jxl_rf_shift.sdc
 PHYSICAL := flow/config.tcl flow/common.tcl $(SDC)
 
 SYNTH_KEY := $(call key,design.json $(RTL) flow/synth.tcl,N=$(NEIGHBORS_PER_CYCLE) $(FLOW_HOME) $(shell yosys -V))

@@ -73,3 +73,11 @@ Model
 - A strip of fewer than 4 rows is mirrored again until each coordinate lands inside. Its values are not compared.
 
 ``python3 model/gen_cases.py`` rewrites the vectors in ``tests/cases/`` and prints, for each case, the spread of the EPF weights, the skipped centers and the saturated results. ``python3 -m pytest model`` checks the model against the rules of :doc:`plan` and checks that the committed vectors are current.
+
+Known weaknesses
+----------------
+
+- Latency is printed as a figure and checked by sign-off only. No run fails when a pixel takes longer than 28 W + 120 cycles.
+- No run bounds how long ``pix_in_ready`` stays low between strips.
+- The wait for a busy sigma bank after a strip shorter than 8 rows is described in :doc:`plan` only, not among the requests of :doc:`interface`.
+- Five of the 30 mutants of the full draw survive. Survivors 11 and 19 change no port in any cycle, found by reasoning on the RTL and by a random simulation that is not kept in the repository. The reasons for all five are in ``signoff/pending``.

@@ -1,4 +1,7 @@
 # CONSTRAINTS
+# The flow reads its own SDC, the functional one with the test inputs free. Sign-off and
+# the timing views read the two mode SDCs.
+set flow_sdc constraints/jxl_rf_flow.sdc
 set func_sdc constraints/jxl_rf_func.sdc
 set shift_sdc constraints/jxl_rf_shift.sdc
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]

@@ -2,7 +2,7 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/config_late.tcl
 
 open_stage place
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set out $build/cts
@@ -194,7 +194,7 @@ foreach sram $srams buffer $sram_buffers {
 
 # CONSTRAINTS WITH THE TREE
 set ::clock_tree_built 1
-source $func_sdc
+read_sdc $flow_sdc
 
 # REPAIR
 estimate_parasitics -placement

@@ -44,7 +44,7 @@ exec openroad -exit -no_init -threads $threads $script > $out/${top}_eco_signoff
 # routes at all it crashes at the first pin that it reconnects.
 open_stage route
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

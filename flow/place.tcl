@@ -1,7 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 open_stage pdn
-read_sdc constraints/jxl_rf_func.sdc
+# The flow SDC leaves scan_en free, so buffer_ports and repair_design buffer it too.
+read_sdc constraints/jxl_rf_flow.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 

@@ -3,7 +3,7 @@ source $flow_dir/config_late.tcl
 
 open_stage cts
 set ::clock_tree_built 1
-read_sdc $func_sdc
+read_sdc $flow_sdc
 set out $build/route
 file mkdir $out
 
