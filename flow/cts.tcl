@@ -214,6 +214,7 @@ estimate_parasitics -placement
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $max_buffer_percent
 detailed_placement
 check_placement -verbose
+save_stage cts
 update_clock_timing
 
 # SRAM CLOCK ARRIVAL
@@ -257,8 +258,13 @@ while {[llength $nets]} {
         }
         set inst [$iterm getInst]
         if {[string match BUF* [[$inst getMaster] getName]]} {
+            # Dummy loads of the tree builder are buffers with no output net.
+            set output [[$inst findITerm Y] getNet]
+            if {$output eq "NULL"} {
+                continue
+            }
             incr buffers
-            lappend nets [[$inst findITerm Y] getNet]
+            lappend nets $output
         } else {
             lassign [$inst getLocation] x y
             lappend xs $x
@@ -280,5 +286,3 @@ report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} > $
 report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} >> $out/${top}_cts_timing.rpt
 report_design_area > $out/${top}_cts_area.rpt
 report_cell_usage -verbose -file $out/${top}_cts_cells.rpt
-
-save_stage cts
