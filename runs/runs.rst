@@ -12,5 +12,5 @@ Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Over
 04  :doc:`04_route_memory`         global route -0.01    not read +15.0     0          not run not read   7da8774
 05  :doc:`05_short_strip_latency`  bench        not run  not run  not run   not run    not run not run    224e28a+
 06  :doc:`06_placement_repeat`     placement    -2.1     -3.9     not run   not run    not run 22,944     f3dd84e
-07  :doc:`07_flow_sdc_route`       global route -10.45   not read +10.7     0          open    not read   d0b2fcf
+07  :doc:`07_flow_sdc_route`       sign-off     -16.2    -301.9   -2.9      0          0       24,021     d0b2fcf
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======
