@@ -114,7 +114,11 @@ Sign-off
     figures: die_area_um2=42524 core_area_um2=40714 cell_area_um2=15452 wire_length_um=6.1425e+05 power_mw=80.029 period_ns=0.943
     SIGNOFF FAIL jxl_rf (not signed off): 25 passed; failed: slack, electrical, record; open: mutants
 
-The other 25 checks passed, among them drc, lvs, routing, ir, power, gatesim, equiv, rtl, crossings, clocks and sdc. The shift mode's slew misses are the same 33 pins as the functional mode's, and no SE pin is among them, so the pending row on ``scan_en`` slew is removed. The scan inputs 1 and 7 have no port buffer because the chains are stitched after ``buffer_ports``. The misses stand in ``signoff/pending`` with these figures. The record check failed because the project had no recorded figures yet. A second full run with ``--record`` (``-j 10``, 40 minutes) wrote ``runs/signoff.csv``. Every figure of that run equals the first run's, and the run ends ``SIGNOFF FAIL`` only on the record check's own pending row, which this commit removes. Slack and electrical are open against their pending rows, and so is mutants.
+The other 25 checks passed, among them drc, lvs, routing, ir, power, gatesim, equiv, rtl, crossings, clocks and sdc. The shift mode's slew misses are the same 33 pins as the functional mode's, and no SE pin is among them, so the pending row on ``scan_en`` slew is removed. The scan inputs 1 and 7 have no port buffer because the chains are stitched after ``buffer_ports``. The misses stand in ``signoff/pending`` with these figures. The record check failed because the project had no recorded figures yet. A second full run with ``--record`` (``-j 10``, 40 minutes) wrote ``runs/signoff.csv``. Every figure of that run equals the first run's, That run ended ``SIGNOFF FAIL`` only on the record check's own pending row, which was then removed. A third full run (``-j 12``, 30 minutes) on the same database, with the figures committed, ends::
+
+    SIGNOFF OPEN jxl_rf (not signed off): 26 passed; open: mutants, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So every miss of the sign-off run is listed in ``signoff/pending``.
 
 The drc check ran the deck on 89 of the die's 442 windows, and lvs traced metal and vias to the cells' pins with the SRAMs as black boxes, since the kit has no LVS deck. Both are notes of the tool.
 

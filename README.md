@@ -20,7 +20,7 @@ The design is not signed off. The table gives each target of the specification a
 | Scan | 8 chains, clocks not mixed | 8 chains, 11,450 flops, shift simulation on the final database passes on every chain | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
 | Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow, 0 detailed-route violations, M2 to M7; signoff routing and drc pass | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
 | Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 98.4% branches; 25 of 30 and 20 of 20 (open) | CI, 163acbe |
-| DRC, LVS, IR drop, power, full sign-off | specification limits | drc, lvs, ir and power pass (80.0 mW); the full run fails on slack, electrical (33 pins over the slew limit at SS and 12 at FF, 2 scan inputs without a port buffer) with mutants open; record passes once its figures are committed | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
+| DRC, LVS, IR drop, power, full sign-off | specification limits | drc, lvs, ir and power pass (80.0 mW); the full run ends SIGNOFF OPEN, with slack, electrical (33 pins over the slew limit at SS and 12 at FF, 2 scan inputs without a port buffer) and mutants open against their pending rows | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
 
 What is open is listed in `signoff/pending`, each item with its figure.
 
