@@ -57,16 +57,6 @@ foreach flavor {L R SL} {
 # EXTRACTION
 set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
-# ECO
-# Parasitics come from the sign-off run, one file for each of its corners. The margins
-# cover the gap between the global routing estimates that repair works from and those files.
-set eco_parasitics [expr {[info exists ::env(ECO_PARASITICS)] ? $::env(ECO_PARASITICS) : "build/signoff/jxl_rf/parasitics"}]
-set eco_spef_files {slow SS.spef fast FF.spef}
-set eco_setup_margin 5
-set eco_hold_margin 10
-set eco_hold_buffer HB4xp67_ASAP7_75t_R
-set eco_hold_pins {}
-
 # STREAM
 set kit_gds {}
 foreach flavor {L R SL} {

@@ -1,118 +1,481 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/config_late.tcl
+source $flow_dir/config_eco.tcl
 
-set out $build/eco
-file mkdir $out
-
-# SIGN-OFF PARASITICS
-# Repair stops on a design whose parasitics were read from SPEF (EST-0104, or a crash), so
-# the sign-off parasitics are timed in a session of their own. It writes the figures before
-# the ECO and names every endpoint that fails there.
-set script $out/${top}_eco_signoff.tcl
-set channel [open $script w]
-puts $channel "source [file normalize $flow_dir/common.tcl]"
-puts $channel "source [file normalize $flow_dir/config_late.tcl]"
-puts $channel "open_stage route"
-puts $channel "set ::clock_tree_built 1"
-puts $channel "read_sdc $func_sdc"
-foreach {corner file} $eco_spef_files {
-    if {![file exists $eco_parasitics/$file]} {
-        error "No sign-off parasitics at $eco_parasitics/$file"
-    }
-    puts $channel "read_spef -corner $corner [file normalize $eco_parasitics/$file]"
-}
-puts $channel {
-set report [open $build/eco/${top}_eco.rpt w]
-foreach corner {slow fast} {
-    puts $report [format "Before, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
-        [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-        [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-}
-close $report
-report_checks -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 -format end > $build/eco/${top}_eco_before.rpt
-report_checks -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 -format end >> $build/eco/${top}_eco_before.rpt
-report_check_types -max_slew -max_capacitance -violators >> $build/eco/${top}_eco_before.rpt
-}
-close $channel
-exec openroad -exit -no_init -threads $threads $script > $out/${top}_eco_signoff.log 2>@1
-
-# EDITS
-# Repair works from global routing estimates, with margins that cover their gap to the
-# sign-off parasitics. Every signal wire is removed first, not only those of the nets that
-# change. On a routed database, repair builds its trees from global routes derived from
-# the wires or the stored guides, which miss some pins (RSZ-0074), and with no global
-# routes at all it crashes at the first pin that it reconnects.
+# The ECO stage works on the routed database with the parasitics that the routing stage
+# extracted from it, the same rules that sign-off uses. It fixes the last setup, hold,
+# slew and port-buffer misses in place, moves no cell that it leaves unchanged, and routes
+# again only the nets whose pins changed or moved.
 open_stage route
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+set out $build/eco
+file mkdir $out
+set block [ord::get_db_block]
+set db [ord::get_db]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-set block [ord::get_db_block]
-
-set masters_before {}
-foreach inst [$block getInsts] {
-    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+foreach corner {slow fast} {
+    read_spef -corner $corner $build/route/${top}_route.spef
 }
-remove_fillers
-grt::clear_route_guides
-foreach net [$block getNets] {
-    $net clearGuides
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+
+set report [open $out/${top}_eco.rpt w]
+proc note {text} {
+    global report
+    puts $report $text
+    flush $report
+    puts $text
+}
+proc note_figures {label} {
+    foreach corner {slow fast} {
+        note [format "%s, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $label $corner \
+            [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
+            [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
     }
 }
-global_route -congestion_report_file $out/${top}_eco_congestion.rpt
-estimate_parasitics -global_routing
+note_figures Before
+report_checks -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 -format end > $out/${top}_eco_before.rpt
+report_checks -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 -format end >> $out/${top}_eco_before.rpt
+report_check_types -max_slew -max_capacitance -violators >> $out/${top}_eco_before.rpt
 
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $max_buffer_percent
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $max_buffer_percent
+# CELL CLASSES
+# Flops, latches, clock gates and the SRAM keep their master in the timing loops, and so do
+# the cells of the clock trees.
+proc is_storage {master_name} {
+    return [regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} $master_name]
+}
+proc drives_clock {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+proc vt_twin {master_name flavor} {
+    global db
+    if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base]} {
+        return ""
+    }
+    set twin ${base}_ASAP7_75t_$flavor
+    if {$twin eq $master_name || [$db findMaster $twin] eq "NULL"} {
+        return ""
+    }
+    return $twin
+}
 
-# Hold misses that repair leaves behind are named here and get a hold buffer each.
+# Drive strengths of one family, such as BUFx2, BUFx3 and BUFx4 in one flavour, in order.
+# Sizes that the flow does not use stay out.
+proc drive_value {text} {
+    return [string map {p .} $text]
+}
+proc next_size {master_name} {
+    global db dont_use_cells
+    if {![regexp {^([A-Za-z0-9]+?)x(p?[0-9]+(?:p[0-9]+)?)(f?)_ASAP7_75t_(L|R|SL)$} $master_name -> family size suffix flavor]} {
+        return ""
+    }
+    set here [drive_value $size]
+    set best ""
+    set best_value 1e9
+    foreach lib [$db getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp "^${family}x(p?\[0-9\]+(?:p\[0-9\]+)?)${suffix}_ASAP7_75t_${flavor}\$" $name -> other]} {
+                continue
+            }
+            set skip 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $name]} {
+                    set skip 1
+                }
+            }
+            set value [drive_value $other]
+            if {!$skip && $value > $here && $value < $best_value} {
+                set best $name
+                set best_value $value
+            }
+        }
+    }
+    return $best
+}
+
+# The cell of a pin in the database, or nothing for a port.
+proc pin_inst {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "" || $iterm eq "NULL"} {
+        return ""
+    }
+    return [$iterm getInst]
+}
+
+set masters_before {}
+set locations_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    dict set locations_before [$inst getName] [$inst getLocation]
+}
+set vt_swaps 0
+set resized 0
+set inserted {}
+
+remove_fillers
+global_route -start_incremental
+
+# SETUP: THRESHOLD SWAPS
+# Each round takes the worst path to every endpoint below the margin and gives its logic
+# cells the SLVT twin. A twin has the same outline and pins, so its wires stay.
+for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+        -endpoint_path_count $eco_setup_paths -unique_paths_to_endpoint -slack_max $eco_setup_margin]
+    set names {}
+    foreach path_end $path_ends {
+        foreach pin [[$path_end path] pins] {
+            set inst [pin_inst $pin]
+            if {$inst ne ""} {
+                dict set names $inst 1
+            }
+        }
+    }
+    set swapped 0
+    foreach inst [dict keys $names] {
+        set master_name [[$inst getMaster] getName]
+        if {[is_storage $master_name] || [drives_clock $inst]} {
+            continue
+        }
+        set twin [vt_twin $master_name SL]
+        if {$twin ne ""} {
+            $inst swapMaster [$db findMaster $twin]
+            incr swapped
+        }
+    }
+    # Once the logic of these paths is all SLVT, their flops take the SLVT twin.
+    if {$swapped == 0} {
+        foreach inst [dict keys $names] {
+            set master_name [[$inst getMaster] getName]
+            if {![regexp {^(SDF|DFF)} $master_name] || [drives_clock $inst]} {
+                continue
+            }
+            set twin [vt_twin $master_name SL]
+            if {$twin ne ""} {
+                $inst swapMaster [$db findMaster $twin]
+                incr swapped
+            }
+        }
+    }
+    set endpoints {}
+    foreach path_end $path_ends {
+        dict set endpoints [get_full_name [[$path_end path] pin]] 1
+    }
+    note [format "Setup round %d: %d paths to %d endpoints below %.1f ps, %d cells to SLVT, WNS now %.1f ps" \
+        $round [llength $path_ends] [dict size $endpoints] $eco_setup_margin $swapped [sta::worst_slack -max -scene slow]]
+    if {[dict size $endpoints] <= 5} {
+        note "  endpoints: [dict keys $endpoints]"
+    }
+    incr vt_swaps $swapped
+    if {$swapped == 0} {
+        break
+    }
+}
+
+# SLEW
+# The driver of each net with a slew miss takes the next drive strength of its family, or
+# failing that its SLVT twin. A larger cell is legalized and its nets are routed again.
+proc slew_violators {} {
+    global out top
+    set pins {}
+    report_check_types -max_slew -violators -verbose > $out/${top}_eco_slew.rpt
+    set channel [open $out/${top}_eco_slew.rpt]
+    set text [read $channel]
+    close $channel
+    foreach line [split $text "\n"] {
+        if {[regexp {^Pin (\S+) } $line -> pin]} {
+            dict set pins $pin 1
+        }
+    }
+    return [dict keys $pins]
+}
+for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
+    set violators [slew_violators]
+    set drivers {}
+    foreach name $violators {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+            set inst [pin_inst $driver]
+            if {$inst ne ""} {
+                dict set drivers $inst 1
+            }
+        }
+    }
+    set changed 0
+    foreach inst [dict keys $drivers] {
+        set master_name [[$inst getMaster] getName]
+        if {[drives_clock $inst] || [string match fakeram* $master_name]} {
+            continue
+        }
+        # A flop keeps its outline, so that its clock and scan-enable nets keep their wires.
+        set larger ""
+        if {![is_storage $master_name]} {
+            set larger [next_size $master_name]
+        }
+        if {$larger ne ""} {
+            $inst swapMaster [$db findMaster $larger]
+            incr resized
+            incr changed
+        } else {
+            set twin [vt_twin $master_name SL]
+            if {$twin ne ""} {
+                $inst swapMaster [$db findMaster $twin]
+                incr vt_swaps
+                incr changed
+            }
+        }
+    }
+    note "Slew round $round: [llength $violators] pins over the limit, $changed drivers changed"
+    if {$changed == 0} {
+        break
+    }
+}
+note "Slew pins over the limit after the rounds: [llength [slew_violators]]"
+
+# PORT BUFFERS
+# Every input port other than a clock reaches its loads through one buffer. The scan
+# inputs that were stitched after the ports were buffered get theirs here.
 set index 0
-foreach pin $eco_hold_pins {
-    insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] \
-        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+foreach port [get_ports -filter "direction==input"] {
+    set port_name [get_full_name $port]
+    if {[lsearch -exact {clk pclk} $port_name] >= 0} {
+        continue
+    }
+    set net [get_nets -quiet $port_name]
+    if {$net eq ""} {
+        continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction==input"]
+    set buffered 1
+    foreach load $loads {
+        if {![string match BUF* [get_property [get_cells -of_objects $load] ref_name]]} {
+            set buffered 0
+        }
+    }
+    if {$buffered || [llength $loads] == 0} {
+        continue
+    }
+    set bterm [$block findBTerm $port_name]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    insert_buffer -buffer_cell $eco_port_buffer -load_pins $loads -location [list $x $y] \
+        -buffer_name eco_port_$index -net_name eco_port_net_$index
+    lappend inserted eco_port_$index
+    note "Port buffer eco_port_$index on $port_name"
     incr index
 }
 
+# HOLD
+# Each endpoint below the hold margin at the fast corner gets a delay cell ahead of it,
+# when its setup slack at the slow corner can pay for one.
+set index 0
+for {set round 1} {$round <= $eco_hold_rounds} {incr round} {
+    set path_ends [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $eco_hold_margin]
+    # The paths are read to the end before any cell goes in, since an insertion
+    # invalidates them.
+    set endpoints {}
+    foreach path_end $path_ends {
+        lappend endpoints [get_full_name [[$path_end path] pin]]
+    }
+    set path_ends {}
+    set added 0
+    foreach pin_name $endpoints {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            note "Hold endpoint $pin_name is a port and is left alone"
+            continue
+        }
+        # The scan-enable tree keeps its wires. Sign-off's shift mode met hold at every SE
+        # pin of the routed database (run record 07).
+        if {[string match */SE $pin_name]} {
+            note "Hold endpoint $pin_name is a scan-enable pin and is left alone"
+            continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup ne "" && $setup < $eco_hold_setup_reserve} {
+            note [format "Hold endpoint %s left alone: %.1f ps of setup slack" $pin_name $setup]
+            continue
+        }
+        insert_buffer -buffer_cell $eco_hold_buffer -load_pins [list $pin] \
+            -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+        lappend inserted eco_hold_$index
+        note "Delay cell eco_hold_$index ahead of $pin_name"
+        incr index
+        incr added
+    }
+    note [format "Hold round %d: %d endpoints below %.1f ps, %d delay cells, WNS now %.1f ps" \
+        $round [llength $endpoints] $eco_hold_margin $added [sta::worst_slack -min -scene fast]]
+    if {$added == 0} {
+        break
+    }
+}
+note_figures "After the edits, on the routed parasitics"
+
 # LEGALIZATION
-# Cells that kept their master are locked, so that only new and resized cells move.
-global_route -start_incremental
+# Cells that kept their outline are locked, so that only new and resized cells move.
 set locked {}
-set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $masters_before $name]} {
+        set before [dict get $masters_before $name]
+        set now [[$inst getMaster] getName]
+        set same_outline [expr {$before eq $now || [regsub {_ASAP7_75t_(L|R|SL)$} $before ""] eq [regsub {_ASAP7_75t_(L|R|SL)$} $now ""]}]
+        if {$same_outline && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
-    } else {
-        incr changed
+    }
+}
+# New and resized cells keep a site clear on each side. A cell that abuts a flop can take
+# the flop's last pin access point, and the router then stops (DRT-1231).
+set padded {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        lappend padded $inst
+        dpl::set_padding_inst $inst $eco_padding_sites $eco_padding_sites
     }
 }
 detailed_placement
+foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Nets on a new, resized or moved cell lose their wires and are routed again.
+set touched {}
+set changed_cells {}
+proc reaches_scan_enable {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+            return 1
+        }
+    }
+    return 0
+}
+proc touch_nets {inst {keep_scan_enable 0}} {
+    global touched
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {$keep_scan_enable && [reaches_scan_enable $net]} {
+            continue
+        }
+        dict set touched [$net getName] $net
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set moved 1
+    if {[dict exists $masters_before $name]} {
+        set before [dict get $masters_before $name]
+        set now [[$inst getMaster] getName]
+        set same_outline [expr {$before eq $now || [regsub {_ASAP7_75t_(L|R|SL)$} $before ""] eq [regsub {_ASAP7_75t_(L|R|SL)$} $now ""]}]
+        set moved [expr {!$same_outline || [dict get $locations_before $name] ne [$inst getLocation]}]
+    }
+    if {$moved} {
+        lappend changed_cells $inst
+        touch_nets $inst
+    }
+}
+
+# A cell beside a changed one may lose the pin access that its wires use, and the router
+# then stops (DRT-1231). Its nets are routed again too, but for those that reach a
+# scan-enable pin.
+set rows {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round($eco_neighbor_reach * [$block getDbUnitsPerMicron])}]
+set neighbors 0
+foreach inst $changed_cells {
+    set box [$inst getBBox]
+    set low [expr {[$box xMin] - $reach}]
+    set high [expr {[$box xMax] + $reach}]
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x_min x_max other
+        if {$x_max >= $low && $x_min <= $high && $other ne $inst} {
+            touch_nets $other 1
+            incr neighbors
+        }
+    }
+}
+set scan_enable_nets 0
+foreach net [dict values $touched] {
+    incr scan_enable_nets [reaches_scan_enable $net]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+note "Nets routed again that reach a scan-enable pin: $scan_enable_nets"
+note "Cells to SLVT: $vt_swaps; cells resized: $resized; cells inserted: [llength $inserted]; cells moved, resized or new: [llength $changed_cells]; cells beside them: $neighbors; nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $out/${top}_eco_congestion.rpt
-set report [open $out/${top}_eco.rpt a]
-puts $report "Cells new or resized: $changed"
-close $report
 
 # ROUTING
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+# The edited database before detailed routing, to restart the router from.
+write_db $out/${top}_eco_placed.odb
 set_thread_count $threads
-detailed_route \
-    -output_drc $out/${top}_eco_drc.rpt \
-    -droute_end_iter $route_end_iteration \
-    -verbose 1
+# Should the router still stop at a pin without an access point, the nets of that pin's
+# cell lose their wires and the router starts again.
+for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $out/${top}_eco_drc.rpt \
+            -droute_end_iter $route_end_iteration \
+            -verbose 1
+    } message]
+    set text [utl::redirectStringEnd]
+    puts $text
+    set channel [open $out/${top}_eco_route_$attempt.log w]
+    puts $channel $text
+    close $channel
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {$attempt >= $eco_route_attempts || [llength $pins] == 0} {
+        error "Detailed routing failed on attempt $attempt: $message"
+    }
+    foreach {line pin} $pins {
+        set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ ""} $inst_name]]
+        }
+        if {$inst eq "NULL"} {
+            error "Detailed routing stopped at $pin, whose cell is not found"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        note "Attempt $attempt stopped at $pin; its cell's nets are routed again"
+    }
+}
 save_stage eco
 
 # RESULT
@@ -122,14 +485,11 @@ write_spef $out/${top}_eco.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $out/${top}_eco.spef
 }
-set report [open $out/${top}_eco.rpt a]
 set channel [open $out/${top}_eco_drc.rpt]
-puts $report "Detailed route violations: [regexp -all -line {^\s*violation type:} [read $channel]]"
+note "Detailed route violations: [regexp -all -line {^\s*violation type:} [read $channel]]"
 close $channel
-foreach corner {slow fast} {
-    puts $report [format "After, %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps" $corner \
-        [sta::worst_slack -max -scene $corner] [sta::total_negative_slack -max -scene $corner] \
-        [sta::worst_slack -min -scene $corner] [sta::total_negative_slack -min -scene $corner]]
-}
+note_figures After
 close $report
-report_check_types -max_slew -max_capacitance -violators > $out/${top}_eco_after.rpt
+report_checks -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 -format end > $out/${top}_eco_after.rpt
+report_checks -path_delay min -scenes fast -slack_max 0 -group_path_count 1000 -format end >> $out/${top}_eco_after.rpt
+report_check_types -max_slew -max_capacitance -violators >> $out/${top}_eco_after.rpt

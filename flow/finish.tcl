@@ -1,13 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/config_late.tcl
 
-# An ECO database wins over the routed one it was made from.
-set eco_database $build/eco/${top}_eco.odb
-if {[file exists $eco_database] && [file mtime $eco_database] >= [file mtime $build/route/${top}_route.odb]} {
-    open_stage eco
-} else {
-    open_stage route
-}
+# The ECO database is not read yet: its routing does not finish (run record 08).
+open_stage route
 set block [ord::get_db_block]
 set out $build/final
 file mkdir $out

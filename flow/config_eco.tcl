@@ -1,0 +1,30 @@
+# ECO
+# Settings of the ECO stage alone, kept apart from config_late.tcl so that a change here
+# redoes only the ECO and the stages after it.
+
+# Setup at the slow corner: each round gives SLVT to the cells of the worst paths into every
+# endpoint below the margin, up to this many paths an endpoint.
+set eco_setup_margin 5
+set eco_setup_rounds 8
+set eco_setup_paths 10
+
+# Slew: rounds of driver upsizing.
+set eco_slew_rounds 3
+
+# Hold at the fast corner: a delay cell goes ahead of each endpoint below the margin, where
+# the endpoint's setup slack keeps the reserve after it.
+set eco_hold_margin 8
+set eco_hold_rounds 4
+set eco_hold_setup_reserve 60
+set eco_hold_buffer HB1xp67_ASAP7_75t_R
+
+# The buffer that an input port without one receives.
+set eco_port_buffer BUFx2_ASAP7_75t_R
+
+# Legalization: sites kept clear on each side of a new or resized cell.
+set eco_padding_sites 1
+
+# Routing: the nets of cells this close to a changed cell are routed again too, and the
+# router gets this many attempts.
+set eco_neighbor_reach 0.5
+set eco_route_attempts 3
