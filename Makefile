@@ -3,6 +3,7 @@ THREADS ?= 8
 NEIGHBORS_PER_CYCLE ?= 3
 FLOW_HOME ?= /opt/orfs/flow
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+TEST_JOBS ?= 6
 export BUILD THREADS NEIGHBORS_PER_CYCLE FLOW_HOME
 
 # STAGE KEYS
@@ -22,6 +23,7 @@ PLACE_KEY := $(call key,$(PHYSICAL) flow/place.tcl flow/scan_stitch.tcl,$(PDN_KE
 LATE := $(PHYSICAL) flow/config_late.tcl
 CTS_KEY := $(call key,$(LATE) flow/cts.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call key,$(LATE) flow/route.tcl,$(CTS_KEY))
+ECO_KEY := $(call key,$(LATE) flow/config_eco.tcl flow/eco.tcl,$(ROUTE_KEY))
 FINISH_KEY := $(call key,$(LATE) flow/finish.tcl scripts/layout_picture.py,$(ROUTE_KEY))
 VIEWS_KEY := $(call key,$(LATE) flow/views.tcl,$(FINISH_KEY))
 
@@ -31,10 +33,11 @@ PDN_STAMP := $(BUILD)/pdn/.stamp.$(PDN_KEY)
 PLACE_STAMP := $(BUILD)/place/.stamp.$(PLACE_KEY)
 CTS_STAMP := $(BUILD)/cts/.stamp.$(CTS_KEY)
 ROUTE_STAMP := $(BUILD)/route/.stamp.$(ROUTE_KEY)
+ECO_STAMP := $(BUILD)/eco/.stamp.$(ECO_KEY)
 FINISH_STAMP := $(BUILD)/final/.stamp.$(FINISH_KEY)
 VIEWS_STAMP := $(BUILD)/views/.stamp.$(VIEWS_KEY)
 
-.PHONY: synth floorplan pdn place cts route finish views eco signoff checks scan-shift four-state latency-note test vectors
+.PHONY: synth floorplan pdn place cts route eco finish views signoff test test-rtl checks scan-shift four-state latency-note vectors
 
 # STAGES
 synth: $(SYNTH_STAMP)
@@ -43,6 +46,7 @@ pdn: $(PDN_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
+eco: $(ECO_STAMP)
 finish: $(FINISH_STAMP)
 views: $(VIEWS_STAMP)
 
@@ -82,6 +86,14 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 	openroad -exit -threads $(THREADS) -log $(BUILD)/route/route.log flow/route.tcl
 	touch $@
 
+# The ECO stage writes its own database from the routed one. Its detailed routing does not
+# finish yet, so the finish stage still reads the routed database.
+$(ECO_STAMP): | $(ROUTE_STAMP)
+	mkdir -p $(BUILD)/eco
+	rm -f $(BUILD)/eco/.stamp.*
+	openroad -exit -threads $(THREADS) -log $(BUILD)/eco/eco.log flow/eco.tcl
+	touch $@
+
 $(FINISH_STAMP): | $(ROUTE_STAMP)
 	mkdir -p $(BUILD)/final
 	rm -f $(BUILD)/final/.stamp.*
@@ -94,21 +106,19 @@ $(VIEWS_STAMP): | $(FINISH_STAMP)
 	openroad -exit -threads $(THREADS) -log $(BUILD)/views/views.log flow/views.tcl
 	touch $@
 
-# The ECO works on the routed database with the parasitics of the last sign-off run, and
-# the finish stage then starts from its database.
-eco:
-	mkdir -p $(BUILD)/eco
-	openroad -exit -threads $(THREADS) -log $(BUILD)/eco/eco.log flow/eco.tcl
-	openroad -exit -threads $(THREADS) -log $(BUILD)/final/finish.log flow/finish.tcl
-
 # CHECKS
+# The sign-off checks of the RTL and bench run beside the flow to placement, on TEST_JOBS
+# cores and THREADS threads.
 test:
 	mkdir -p build/signoff
-	signoff run signoff/jxl_rf.toml --only $(CI_CHECKS) --out build/signoff/ci
-	$(MAKE) place
+	$(MAKE) -j2 test-rtl place
 	signoff run signoff/jxl_rf.toml --early $(BUILD)/place/jxl_rf_place.odb --out build/signoff/early
 	openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
 	$(MAKE) checks
+
+test-rtl:
+	mkdir -p build/signoff
+	signoff run signoff/jxl_rf.toml --only $(CI_CHECKS) -j $(TEST_JOBS) --out build/signoff/ci
 
 checks: $(PLACE_STAMP)
 	DB=$(BUILD)/floorplan/jxl_rf_floorplan.odb openroad -exit scripts/check_fanout.tcl

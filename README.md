@@ -8,8 +8,9 @@ The design is not signed off. The table gives each target of the specification a
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | sign-off on the routed database: WNS -16.2 ps, TNS -301.9 ps, 36 endpoints; no ECO yet | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
-| Hold at SS and FF | WNS >= 0 | sign-off on the routed database: -2.9 ps at FF on one shift path, met in every other mode and corner; no ECO yet | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
+| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | sign-off on the routed database: WNS -16.2 ps, TNS -301.9 ps, 36 endpoints | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
+| Setup and hold after the ECO edits | WNS >= 0 | estimated before routing: setup +5.2 ps at SS, hold +4.0 ps at FF; the ECO's routing was stopped, not finished | [08](runs/08_eco.rst), 2f24b11 |
+| Hold at SS and FF | WNS >= 0 | sign-off on the routed database: -2.9 ps at FF on one shift path, met in every other mode and corner | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
 | Throughput | 265 Mpixel/s | 265.15 Mpixel/s (bench `workload`) | bench, 1c15cf0 |
 | Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width and in every paced bench run | [latency note](doc/latency.rst), 31b228f |
 | Placed cells | about 50,000 | 116,287 at placement; 126,924 after the clock tree with its hold buffers, taps included | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
@@ -53,6 +54,6 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the sign-off checks of the RTL and bench with coverage and mutants (`signoff run signoff/jxl_rf.toml --only lock,design,bench,coverage,mutants`), the flow through placement, `signoff run --early` on the placed database, the floorplan check, and the fanout and SLVT checks. Single stages are `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make finish` and `make views`. `make signoff` builds to GDS and runs the whole sign-off with the project's own checks (`make scan-shift`, `make four-state`, `make latency-note`). A stage is redone when the content of its inputs changes. `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model.
+It runs the sign-off checks of the RTL and bench with coverage and mutants (`signoff run signoff/jxl_rf.toml --only lock,design,bench,coverage,mutants`) beside the flow through placement, then `signoff run --early` on the placed database, the floorplan check, and the fanout and SLVT checks. Single stages are `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco`, `make finish` and `make views`. The ECO stage (`flow/eco.tcl`, settings in `flow/config_eco.tcl`) works on the routed database with the parasitics extracted from it: it gives SLVT cells to the worst setup paths, upsizes the drivers of nets over the slew limit, buffers input ports that have no buffer and puts delay cells ahead of hold endpoints, then routes again only the nets of new, resized or moved cells and of their neighbours. Its detailed routing does not finish yet (it stops at scan-enable pins without an access point, run record 08), so `make finish` still reads the routed database. `make signoff` builds to GDS and runs the whole sign-off with the project's own checks (`make scan-shift`, `make four-state`, `make latency-note`). A stage is redone when the content of its inputs changes. `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model.
 
 `build/` holds every generated file and may be a link to a cache folder.
