@@ -1,7 +1,7 @@
 Runs
 ====
 
-Area includes the six SRAMs (8,427 um2) and, after placement, taps and repair buffers. Timing is at SS with 5% derates, the SRAM's 10% derate and 28 ps of setup uncertainty. Hold is the worse of SS and FF.
+Area includes the six SRAMs (8,427 um2) and, after placement, taps and repair buffers. Timing is at SS with 5% derates, the SRAM's 10% derate and 28 ps of setup uncertainty. Hold is the worse of SS and FF. 'est' marks a figure estimated after ECO edits and before their routing.
 
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======
 Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow   DRC     Area (um2) Commit
@@ -13,4 +13,5 @@ Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Over
 05  :doc:`05_short_strip_latency`  bench        not run  not run  not run   not run    not run not run    224e28a+
 06  :doc:`06_placement_repeat`     placement    -2.1     -3.9     not run   not run    not run 22,944     f3dd84e
 07  :doc:`07_flow_sdc_route`       sign-off     -16.2    -301.9   -2.9      0          0       24,021     d0b2fcf
+08  :doc:`08_eco`                  ECO edits    +5.2 est 0 est    +4.0 est  not run    not run not read   2f24b11
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======
