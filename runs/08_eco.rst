@@ -70,7 +70,7 @@ The script of commit 2f24b11, on the same database with the same settings::
     Nets routed again that reach a scan-enable pin: 0
     Cells to SLVT: 175; cells resized: 3; cells inserted: 98; cells moved, resized or new: 100; cells beside them: 212; nets routed again: 706
 
-Setup went as in the first run. Flops given SLVT alone left 10 pins over the slew limit, and the 8 SE endpoints below 8 ps of hold were left alone. The first routing attempt stopped at the same pin as before, ``u_pass0_window.g_slice[6].g_row[3].g_stored.pixel_q[15]/SE``, 15.6 minutes into detailed routing, although no net that reaches an SE pin had lost its wires. Rerouting the scan-enable tree is therefore not the cause. What else changes around that flop is the fill, which the stage removes and places again, and the set of cell masters, to which the SLVT twins add. Neither was tested. The run was stopped in its second attempt, since that attempt took 54 minutes in the first run and still did not finish.
+Setup went as in the first run. Flops given SLVT alone left 10 pins over the slew limit, and the 8 SE endpoints below 8 ps of hold were left alone. The first routing attempt stopped at the same pin as before, ``u_pass0_window.g_slice[6].g_row[3].g_stored.pixel_q[15]/SE``, 15.6 minutes into detailed routing, although no net that reaches an SE pin had lost its wires. Rerouting the scan-enable tree is therefore not the cause. What else changes around that flop is the fill, which the stage removes and places again, and the set of cell masters, to which the SLVT twins add. The fill is not the cause either: the detailed router, started alone on the edited database that the second run saved, with every fill cell removed (a scratch script, not kept), stopped at the same pin 9 minutes into its first iteration. The masters were not tested. The run was stopped in its second attempt, since that attempt took 54 minutes in the first run and still did not finish.
 
 Own checks and sign-off
 -----------------------
