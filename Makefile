@@ -24,7 +24,8 @@ LATE := $(PHYSICAL) flow/config_late.tcl
 CTS_KEY := $(call key,$(LATE) flow/cts.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call key,$(LATE) flow/route.tcl,$(CTS_KEY))
 ECO_KEY := $(call key,$(LATE) flow/config_eco.tcl flow/eco.tcl,$(ROUTE_KEY))
-FINISH_KEY := $(call key,$(LATE) flow/finish.tcl scripts/layout_picture.py,$(ROUTE_KEY))
+ECO_VT_KEY := $(call key,$(LATE) flow/eco_vt.tcl,$(ECO_KEY))
+FINISH_KEY := $(call key,$(LATE) flow/finish.tcl scripts/layout_picture.py,$(ECO_VT_KEY))
 VIEWS_KEY := $(call key,$(LATE) flow/views.tcl,$(FINISH_KEY))
 
 SYNTH_STAMP := $(BUILD)/synth/.stamp.$(SYNTH_KEY)
@@ -34,10 +35,11 @@ PLACE_STAMP := $(BUILD)/place/.stamp.$(PLACE_KEY)
 CTS_STAMP := $(BUILD)/cts/.stamp.$(CTS_KEY)
 ROUTE_STAMP := $(BUILD)/route/.stamp.$(ROUTE_KEY)
 ECO_STAMP := $(BUILD)/eco/.stamp.$(ECO_KEY)
+ECO_VT_STAMP := $(BUILD)/eco_vt/.stamp.$(ECO_VT_KEY)
 FINISH_STAMP := $(BUILD)/final/.stamp.$(FINISH_KEY)
 VIEWS_STAMP := $(BUILD)/views/.stamp.$(VIEWS_KEY)
 
-.PHONY: synth floorplan pdn place cts route eco finish views signoff test test-rtl checks scan-shift four-state latency-note vectors
+.PHONY: synth floorplan pdn place cts route eco eco-vt finish views signoff test test-rtl checks scan-shift four-state latency-note vectors
 
 # STAGES
 synth: $(SYNTH_STAMP)
@@ -47,6 +49,7 @@ place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
 eco: $(ECO_STAMP)
+eco-vt: $(ECO_VT_STAMP)
 finish: $(FINISH_STAMP)
 views: $(VIEWS_STAMP)
 
@@ -86,15 +89,22 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 	openroad -exit -threads $(THREADS) -log $(BUILD)/route/route.log flow/route.tcl
 	touch $@
 
-# The ECO stage writes its own database from the routed one. Its detailed routing does not
-# finish yet, so the finish stage still reads the routed database.
+# The ECO stage writes its own database from the routed one. The Vt stage gives SLVT twins
+# to the drivers of nets that its routing left over the slew limit, and the finish stage
+# reads its database.
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	mkdir -p $(BUILD)/eco
 	rm -f $(BUILD)/eco/.stamp.*
 	openroad -exit -threads $(THREADS) -log $(BUILD)/eco/eco.log flow/eco.tcl
 	touch $@
 
-$(FINISH_STAMP): | $(ROUTE_STAMP)
+$(ECO_VT_STAMP): | $(ECO_STAMP)
+	mkdir -p $(BUILD)/eco_vt
+	rm -f $(BUILD)/eco_vt/.stamp.*
+	openroad -exit -threads $(THREADS) -log $(BUILD)/eco_vt/eco_vt.log flow/eco_vt.tcl
+	touch $@
+
+$(FINISH_STAMP): | $(ECO_VT_STAMP)
 	mkdir -p $(BUILD)/final
 	rm -f $(BUILD)/final/.stamp.*
 	openroad -exit -threads $(THREADS) -log $(BUILD)/final/finish.log flow/finish.tcl

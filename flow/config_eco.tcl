@@ -28,3 +28,5 @@ set eco_padding_sites 1
 # router gets this many attempts.
 set eco_neighbor_reach 0.5
 set eco_route_attempts 3
+# 1: every signal and clock net loses its wires and is laid again from the guides.
+set eco_route_from_guides 1

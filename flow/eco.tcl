@@ -4,8 +4,9 @@ source $flow_dir/config_eco.tcl
 
 # The ECO stage works on the routed database with the parasitics that the routing stage
 # extracted from it, the same rules that sign-off uses. It fixes the last setup, hold,
-# slew and port-buffer misses in place, moves no cell that it leaves unchanged, and routes
-# again only the nets whose pins changed or moved.
+# slew and port-buffer misses in place and moves no cell that it leaves unchanged. The
+# global route is redone for the nets whose pins changed or moved; detailed routing then
+# lays every net again from the guides (eco_route_from_guides in config_eco.tcl).
 open_stage route
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -218,22 +219,29 @@ for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
         if {[drives_clock $inst] || [string match fakeram* $master_name]} {
             continue
         }
-        # A flop keeps its outline, so that its clock and scan-enable nets keep their wires.
+        # A flop takes its SLVT twin first, which keeps its outline, and the next drive
+        # strength of the SLVT family once it has no twin left.
         set larger ""
-        if {![is_storage $master_name]} {
+        set twin ""
+        if {[is_storage $master_name]} {
+            set twin [vt_twin $master_name SL]
+            if {$twin eq ""} {
+                set larger [next_size $master_name]
+            }
+        } else {
             set larger [next_size $master_name]
+            if {$larger eq ""} {
+                set twin [vt_twin $master_name SL]
+            }
         }
         if {$larger ne ""} {
             $inst swapMaster [$db findMaster $larger]
             incr resized
             incr changed
-        } else {
-            set twin [vt_twin $master_name SL]
-            if {$twin ne ""} {
-                $inst swapMaster [$db findMaster $twin]
-                incr vt_swaps
-                incr changed
-            }
+        } elseif {$twin ne ""} {
+            $inst swapMaster [$db findMaster $twin]
+            incr vt_swaps
+            incr changed
         }
     }
     note "Slew round $round: [llength $violators] pins over the limit, $changed drivers changed"
@@ -428,6 +436,23 @@ foreach net [dict values $touched] {
 note "Nets routed again that reach a scan-enable pin: $scan_enable_nets"
 note "Cells to SLVT: $vt_swaps; cells resized: $resized; cells inserted: [llength $inserted]; cells moved, resized or new: [llength $changed_cells]; cells beside them: $neighbors; nets routed again: [dict size $touched]"
 global_route -end_incremental -congestion_report_file $out/${top}_eco_congestion.rpt
+# With eco_route_from_guides set, every signal and clock wire goes, and the router lays
+# the whole design again from the global-route guides. On the routed database it sweeps
+# every region in any case, and kept wires left flops without pin access (DRT-1231, run
+# record 08).
+if {$eco_route_from_guides} {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    note "Wires removed ahead of routing from the guides: $destroyed nets"
+}
 
 # ROUTING
 filler_placement $fill_cells

@@ -1,8 +1,8 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 source $flow_dir/config_late.tcl
 
-# The ECO database is not read yet: its routing does not finish (run record 08).
-open_stage route
+# The finish stage reads the database of the Vt stage, which follows the ECO stage.
+open_stage eco_vt
 set block [ord::get_db_block]
 set out $build/final
 file mkdir $out

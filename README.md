@@ -54,6 +54,6 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the sign-off checks of the RTL and bench with coverage and mutants (`signoff run signoff/jxl_rf.toml --only lock,design,bench,coverage,mutants`) beside the flow through placement, then `signoff run --early` on the placed database, the floorplan check, and the fanout and SLVT checks. Single stages are `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco`, `make finish` and `make views`. The ECO stage (`flow/eco.tcl`, settings in `flow/config_eco.tcl`) works on the routed database with the parasitics extracted from it: it gives SLVT cells to the worst setup paths, upsizes the drivers of nets over the slew limit, buffers input ports that have no buffer and puts delay cells ahead of hold endpoints, then routes again only the nets of new, resized or moved cells and of their neighbours. Its detailed routing does not finish yet (it stops at scan-enable pins without an access point, run record 08), so `make finish` still reads the routed database. `make signoff` builds to GDS and runs the whole sign-off with the project's own checks (`make scan-shift`, `make four-state`, `make latency-note`). A stage is redone when the content of its inputs changes. `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model.
+It runs the sign-off checks of the RTL and bench with coverage and mutants (`signoff run signoff/jxl_rf.toml --only lock,design,bench,coverage,mutants`) beside the flow through placement, then `signoff run --early` on the placed database, the floorplan check, and the fanout and SLVT checks. Single stages are `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco`, `make eco-vt`, `make finish` and `make views`. The ECO stage (`flow/eco.tcl`, settings in `flow/config_eco.tcl`) works on the routed database with the parasitics extracted from it: it gives SLVT cells to the worst setup paths, upsizes the drivers of nets over the slew limit, buffers input ports that have no buffer and puts delay cells ahead of hold endpoints, then redoes the global route of the nets whose pins changed and lays every net again from the guides, since detailed routing with the old wires kept stopped at flops without pin access (run record 08). The Vt stage (`make eco-vt`, `flow/eco_vt.tcl`) then gives the SLVT twin to the drivers of nets that routing left over the slew limit; a twin keeps the outline, the pins and the wires. `make finish` reads its database. `make signoff` builds to GDS and runs the whole sign-off with the project's own checks (`make scan-shift`, `make four-state`, `make latency-note`). A stage is redone when the content of its inputs changes. `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model.
 
 `build/` holds every generated file and may be a link to a cache folder.
