@@ -150,7 +150,8 @@ def read_chains(path):
 
 
 # STRUCTURE
-# Each chain is followed from scan_in through SI and QN pins, buffers and inverters to its test_mode gate.
+# Each chain is followed from scan_in through SI and QN pins, buffers and inverters to its test_mode gate, whose
+# other input is test_mode or a net that test_mode reaches through buffers.
 def trace_chains(netlist, chains):
     instances = read_instances(netlist.read_text())
     loads = {}
@@ -158,6 +159,17 @@ def trace_chains(netlist, chains):
         for pin, net in pins.items():
             if pin in ("A", "B", "SI"):
                 loads.setdefault(net, []).append((name, master, pin))
+
+    # test_mode and the nets that its port buffers drive.
+    test_mode_nets = {"test_mode"}
+    frontier = ["test_mode"]
+    while frontier:
+        for name, master, pin in loads.get(frontier.pop(), []):
+            if pin == "A" and master.startswith("BUF"):
+                net = instances[name][1]["Y"]
+                if net not in test_mode_nets:
+                    test_mode_nets.add(net)
+                    frontier.append(net)
 
     def next_stops(net):
         stops = []
@@ -167,7 +179,7 @@ def trace_chains(netlist, chains):
             for name, master, pin in loads.get(net, []):
                 if master.startswith("SDFH") and pin == "SI":
                     stops.append((name, inversions))
-                elif master.startswith("AND2") and pin == "A" and instances[name][1].get("B") == "test_mode":
+                elif master.startswith("AND2") and pin == "A" and instances[name][1].get("B") in test_mode_nets:
                     stops.append((name, inversions))
                 elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
                     frontier.append((instances[name][1]["Y"], inversions + master.startswith("INV")))
