@@ -2,26 +2,25 @@
 
 `jxl_rf` is the JPEG XL restoration filter of one image-decoder pipe: Gaborish smoothing followed by the three passes of the edge-preserving filter, on a stream of 36-bit XYB pixels in strips of up to 256 columns. It is built as one flat ASAP7 macro with six 256x128 line-buffer SRAMs, clocked at 1.06 GHz (943 ps), and takes one pixel every four cycles (265 Mpixel/s, enough for 4K30).
 
-![Routed layout, M3 to M7](runs/img/07_final.png)
+![Routed layout, M3 to M7](runs/img/09_final.png)
 
 The design is not signed off. The table gives each target of the specification against the latest measured result, with the run record in `runs/` that made it. Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | sign-off on the routed database: WNS -16.2 ps, TNS -301.9 ps, 36 endpoints | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
-| Setup and hold after the ECO edits | WNS >= 0 | estimated before routing: setup +5.2 ps at SS, hold +4.0 ps at FF; the ECO's routing was stopped, not finished | [08](runs/08_eco.rst), 2f24b11 |
-| Hold at SS and FF | WNS >= 0 | sign-off on the routed database: -2.9 ps at FF on one shift path, met in every other mode and corner | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
+| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | sign-off on the final database after the ECO: WNS +10.4 ps, no endpoint misses | [09](runs/09_eco_routed.rst), 67ee020 |
+| Hold at SS and FF | WNS >= 0 | sign-off on the final database after the ECO: +6.6 ps at FF, the worst mode and corner | [09](runs/09_eco_routed.rst), 67ee020 |
 | Throughput | 265 Mpixel/s | 265.15 Mpixel/s (bench `workload`) | bench, 1c15cf0 |
 | Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width and in every paced bench run | [latency note](doc/latency.rst), 31b228f |
-| Placed cells | about 50,000 | 116,287 at placement; 126,924 after the clock tree with its hold buffers, taps included | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
+| Placed cells | about 50,000 | 116,287 at placement; 126,924 after the clock tree with its hold buffers, taps included (run 07); 127,949 in the final database besides fill | [09](runs/09_eco_routed.rst), 67ee020 |
 | Starting utilization | 56% | 55.95% at the floorplan | [02](runs/02_placement.rst), 957067b |
 | Outline | rectangle about 1.6:1 | core 255.312 x 159.840 um, die 259.632 x 164.160 um (1.597) | [02](runs/02_placement.rst), 957067b |
-| SLVT share | at most 32% of cells | 1.0% of the final cells | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
+| SLVT share | at most 32% of cells | 1.1% of the final cells | [09](runs/09_eco_routed.rst), 67ee020 |
 | Window and sigma fanout | at most 24 loads | at most 7 (synthesized netlist) | [02](runs/02_placement.rst), 957067b |
-| Scan | 8 chains, clocks not mixed | 8 chains, 11,450 flops, shift simulation on the final database passes on every chain | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
-| Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow, 0 detailed-route violations, M2 to M7; signoff routing and drc pass | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
+| Scan | 8 chains, clocks not mixed | 8 chains, 11,450 flops, shift simulation on the final database passes on every chain | [09](runs/09_eco_routed.rst), 67ee020 |
+| Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow at the full global route (run 07); 0 detailed-route violations after the ECO, M2 to M7; signoff routing and drc pass | [09](runs/09_eco_routed.rst), 67ee020 |
 | Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 98.4% branches; 25 of 30 and 20 of 20 (open) | CI, 163acbe |
-| DRC, LVS, IR drop, power, full sign-off | specification limits | drc, lvs, ir and power pass (80.0 mW); the full run ends SIGNOFF OPEN, with slack, electrical (33 pins over the slew limit at SS and 12 at FF, 2 scan inputs without a port buffer) and mutants open against their pending rows | [07](runs/07_flow_sdc_route.rst), d0b2fcf |
+| DRC, LVS, IR drop, power, full sign-off | specification limits | drc, lvs, ir, power (80.0 mW), slack and electrical pass; the full run ends SIGNOFF OPEN, with only mutants open against its pending row | [09](runs/09_eco_routed.rst), 67ee020 |
 
 What is open is listed in `signoff/pending`, each item with its figure.
 
