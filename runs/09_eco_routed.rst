@@ -102,6 +102,13 @@ Power (mW)          80.029      80.038
 
 The setup, hold, slew and port-buffer misses of run 07 are gone, and so are their pending rows. The figures of this run are in ``runs/signoff.csv``. The drc check ran the deck on 89 of the die's 442 windows, and lvs traced metal and vias to the cells' pins with the SRAMs as black boxes, since the kit has no LVS deck; both are notes of the tool.
 
+A second run, ``make signoff THREADS=6`` on commit 07d9eb4, rebuilt no stage, since every stage's content key matched, and took 52 minutes. It ran the fanout, SLVT, four-state and latency checks, which all passed with the figures of run 07. It then ran the SLVT check and the scan-shift simulation on the final database, which passed as above, and the full sign-off with the figures compared against ``runs/signoff.csv``::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN jxl_rf (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``make signoff`` has not been run from an empty build folder in one call. Run 07 built placement, the clock tree and routing from an empty folder, and the later stages ran in this record on the committed content.
+
 Still open:
 
 - Mutants: 25 of 30, bar 26. Its pending row gives the five survivors.
