@@ -16,10 +16,13 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 SDC := constraints/jxl_rf_flow.sdc constraints/jxl_rf_func.sdc constraints/jxl_rf_shift.sdc
 PHYSICAL := flow/config.tcl flow/common.tcl $(SDC)
 
-SYNTH_KEY := $(call key,design.json $(RTL) flow/synth.tcl,N=$(NEIGHBORS_PER_CYCLE) $(FLOW_HOME) $(shell yosys -V))
+# Synthesis reads the top, the include folders and the RTL files of design.json, not its bench.
+SYNTH_INPUT := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(json.dumps([d["top"], d["inc"], d["files"]]))')
+SYNTH_KEY := $(call key,$(RTL) flow/synth.tcl,$(SYNTH_INPUT) N=$(NEIGHBORS_PER_CYCLE) $(FLOW_HOME) $(shell yosys -V))
 FLOORPLAN_KEY := $(call key,$(PHYSICAL) flow/floorplan.tcl flow/scan_replace.tcl,$(SYNTH_KEY) $(shell openroad -version))
 PDN_KEY := $(call key,$(PHYSICAL) flow/pdn.tcl,$(FLOORPLAN_KEY))
-PLACE_KEY := $(call key,$(PHYSICAL) flow/place.tcl flow/scan_stitch.tcl,$(PDN_KEY))
+GLOBAL_PLACE_KEY := $(call key,$(PHYSICAL) flow/global_place.tcl flow/scan_stitch.tcl,$(PDN_KEY))
+PLACE_KEY := $(call key,$(PHYSICAL) flow/place.tcl,$(GLOBAL_PLACE_KEY))
 LATE := $(PHYSICAL) flow/config_late.tcl
 CTS_KEY := $(call key,$(LATE) flow/cts.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call key,$(LATE) flow/route.tcl,$(CTS_KEY))
@@ -31,6 +34,7 @@ VIEWS_KEY := $(call key,$(LATE) flow/views.tcl,$(FINISH_KEY))
 SYNTH_STAMP := $(BUILD)/synth/.stamp.$(SYNTH_KEY)
 FLOORPLAN_STAMP := $(BUILD)/floorplan/.stamp.$(FLOORPLAN_KEY)
 PDN_STAMP := $(BUILD)/pdn/.stamp.$(PDN_KEY)
+GLOBAL_PLACE_STAMP := $(BUILD)/global_place/.stamp.$(GLOBAL_PLACE_KEY)
 PLACE_STAMP := $(BUILD)/place/.stamp.$(PLACE_KEY)
 CTS_STAMP := $(BUILD)/cts/.stamp.$(CTS_KEY)
 ROUTE_STAMP := $(BUILD)/route/.stamp.$(ROUTE_KEY)
@@ -39,12 +43,16 @@ ECO_VT_STAMP := $(BUILD)/eco_vt/.stamp.$(ECO_VT_KEY)
 FINISH_STAMP := $(BUILD)/final/.stamp.$(FINISH_KEY)
 VIEWS_STAMP := $(BUILD)/views/.stamp.$(VIEWS_KEY)
 
-.PHONY: synth floorplan pdn place cts route eco eco-vt finish views signoff test test-rtl checks scan-shift four-state latency-note vectors
+.PHONY: clock-figures exception-cover signoff-run own-checks synth floorplan pdn global-place place cts route eco eco-vt finish views signoff test test-rtl checks scan-shift four-state latency-note vectors
+
+# A command whose time in seconds is printed after it, for the logs of CI and of make signoff.
+timed = @start=$$(date +%s); $(1); status=$$?; echo "time: $(2) $$(( $$(date +%s) - start )) s"; exit $$status
 
 # STAGES
 synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 pdn: $(PDN_STAMP)
+global-place: $(GLOBAL_PLACE_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
@@ -56,37 +64,43 @@ views: $(VIEWS_STAMP)
 $(SYNTH_STAMP):
 	mkdir -p $(BUILD)/synth
 	rm -f $(BUILD)/synth/.stamp.*
-	yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl
+	$(call timed,yosys -q -l $(BUILD)/synth/synth.log -c flow/synth.tcl,stage synth)
 	touch $@
 
 $(FLOORPLAN_STAMP): | $(SYNTH_STAMP)
 	mkdir -p $(BUILD)/floorplan
 	rm -f $(BUILD)/floorplan/.stamp.*
-	openroad -exit -threads $(THREADS) -log $(BUILD)/floorplan/floorplan.log flow/floorplan.tcl
+	$(call timed,openroad -exit -threads $(THREADS) -log $(BUILD)/floorplan/floorplan.log flow/floorplan.tcl,stage floorplan)
 	touch $@
 
 $(PDN_STAMP): | $(FLOORPLAN_STAMP)
 	mkdir -p $(BUILD)/pdn
 	rm -f $(BUILD)/pdn/.stamp.*
-	openroad -exit -threads $(THREADS) -log $(BUILD)/pdn/pdn.log flow/pdn.tcl
+	$(call timed,openroad -exit -threads $(THREADS) -log $(BUILD)/pdn/pdn.log flow/pdn.tcl,stage pdn)
 	touch $@
 
-$(PLACE_STAMP): | $(PDN_STAMP)
+$(GLOBAL_PLACE_STAMP): | $(PDN_STAMP)
+	mkdir -p $(BUILD)/global_place
+	rm -f $(BUILD)/global_place/.stamp.*
+	$(call timed,openroad -exit -threads $(THREADS) -log $(BUILD)/global_place/global_place.log flow/global_place.tcl,stage global_place)
+	touch $@
+
+$(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
 	mkdir -p $(BUILD)/place
 	rm -f $(BUILD)/place/.stamp.*
-	openroad -exit -threads $(THREADS) -log $(BUILD)/place/place.log flow/place.tcl
+	$(call timed,openroad -exit -threads $(THREADS) -log $(BUILD)/place/place.log flow/place.tcl,stage place)
 	touch $@
 
 $(CTS_STAMP): | $(PLACE_STAMP)
 	mkdir -p $(BUILD)/cts
 	rm -f $(BUILD)/cts/.stamp.*
-	openroad -exit -threads $(THREADS) -log $(BUILD)/cts/cts.log flow/cts.tcl
+	$(call timed,openroad -exit -threads $(THREADS) -log $(BUILD)/cts/cts.log flow/cts.tcl,stage cts)
 	touch $@
 
 $(ROUTE_STAMP): | $(CTS_STAMP)
 	mkdir -p $(BUILD)/route
 	rm -f $(BUILD)/route/.stamp.*
-	openroad -exit -threads $(THREADS) -log $(BUILD)/route/route.log flow/route.tcl
+	$(call timed,openroad -exit -threads $(THREADS) -log $(BUILD)/route/route.log flow/route.tcl,stage route)
 	touch $@
 
 # The ECO stage writes its own database from the routed one. The Vt stage gives SLVT twins
@@ -95,44 +109,50 @@ $(ROUTE_STAMP): | $(CTS_STAMP)
 $(ECO_STAMP): | $(ROUTE_STAMP)
 	mkdir -p $(BUILD)/eco
 	rm -f $(BUILD)/eco/.stamp.*
-	openroad -exit -threads $(THREADS) -log $(BUILD)/eco/eco.log flow/eco.tcl
+	$(call timed,openroad -exit -threads $(THREADS) -log $(BUILD)/eco/eco.log flow/eco.tcl,stage eco)
 	touch $@
 
 $(ECO_VT_STAMP): | $(ECO_STAMP)
 	mkdir -p $(BUILD)/eco_vt
 	rm -f $(BUILD)/eco_vt/.stamp.*
-	openroad -exit -threads $(THREADS) -log $(BUILD)/eco_vt/eco_vt.log flow/eco_vt.tcl
+	$(call timed,openroad -exit -threads $(THREADS) -log $(BUILD)/eco_vt/eco_vt.log flow/eco_vt.tcl,stage eco_vt)
 	touch $@
 
 $(FINISH_STAMP): | $(ECO_VT_STAMP)
 	mkdir -p $(BUILD)/final
 	rm -f $(BUILD)/final/.stamp.*
-	openroad -exit -threads $(THREADS) -log $(BUILD)/final/finish.log flow/finish.tcl
+	$(call timed,openroad -exit -threads $(THREADS) -log $(BUILD)/final/finish.log flow/finish.tcl,stage finish)
 	touch $@
 
 $(VIEWS_STAMP): | $(FINISH_STAMP)
 	mkdir -p $(BUILD)/views
 	rm -f $(BUILD)/views/.stamp.*
-	openroad -exit -threads $(THREADS) -log $(BUILD)/views/views.log flow/views.tcl
+	$(call timed,openroad -exit -threads $(THREADS) -log $(BUILD)/views/views.log flow/views.tcl,stage views)
 	touch $@
 
 # CHECKS
-# The sign-off checks of the RTL and bench run beside the flow to placement, on TEST_JOBS
-# cores and THREADS threads.
+# The sign-off checks of the RTL and bench run beside the flow to global placement, with the
+# chains stitched, on TEST_JOBS cores and THREADS threads. Repair and legalization stay in
+# make place. Each step prints its time in seconds, so that CI's log shows where it goes.
+GLOBAL_PLACE_DB := $(BUILD)/global_place/jxl_rf_global_place.odb
+
 test:
 	mkdir -p build/signoff
-	$(MAKE) -j2 test-rtl place
-	signoff run signoff/jxl_rf.toml --early $(BUILD)/place/jxl_rf_place.odb --out build/signoff/early
-	openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
-	$(MAKE) checks
+	$(call timed,$(MAKE) -j2 test-rtl global-place,rtl checks beside the flow to global placement)
+	$(call timed,signoff run signoff/jxl_rf.toml --early $(GLOBAL_PLACE_DB) --out build/signoff/early,signoff early)
+	$(call timed,DB=$(GLOBAL_PLACE_DB) openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl,floorplan check)
+	$(call timed,$(MAKE) checks CHECK_DB=$(GLOBAL_PLACE_DB),fanout and Vt checks)
 
 test-rtl:
 	mkdir -p build/signoff
-	signoff run signoff/jxl_rf.toml --only $(CI_CHECKS) -j $(TEST_JOBS) --out build/signoff/ci
+	$(call timed,signoff run signoff/jxl_rf.toml --only $(CI_CHECKS) -j $(TEST_JOBS) --out build/signoff/ci,rtl checks)
 
-checks: $(PLACE_STAMP)
+# The fanout check reads the floorplan's database, and the Vt check CHECK_DB.
+CHECK_DB ?= $(BUILD)/place/jxl_rf_place.odb
+checks:
+	test -f $(CHECK_DB) || $(MAKE) place
 	DB=$(BUILD)/floorplan/jxl_rf_floorplan.odb openroad -exit scripts/check_fanout.tcl
-	DB=$(BUILD)/place/jxl_rf_place.odb openroad -exit scripts/check_vt.tcl
+	DB=$(CHECK_DB) openroad -exit scripts/check_vt.tcl
 
 scan-shift: $(CTS_STAMP)
 	python3 scripts/scan_shift.py --database $(BUILD)/cts/jxl_rf_cts.odb
@@ -143,11 +163,35 @@ four-state: $(SYNTH_STAMP)
 latency-note:
 	python3 scripts/latency_note.py
 
-signoff: $(VIEWS_STAMP)
-	$(MAKE) checks four-state latency-note
+# Clock insertion delay and skew at SS and FF, one corner a session, on the final database.
+clock-figures: $(VIEWS_STAMP)
+	for corner in SS FF; do \
+	    CORNER=$$corner openroad -exit -threads $(THREADS) scripts/clock_figures.tcl \
+	        > $(BUILD)/views/jxl_rf_clock_$$corner.rpt || { cat $(BUILD)/views/jxl_rf_clock_$$corner.rpt; exit 1; }; \
+	    grep -v '^\[INFO' $(BUILD)/views/jxl_rf_clock_$$corner.rpt; \
+	done
+
+# What each exception of each sign-off mode covers, on the final database.
+exception-cover: $(VIEWS_STAMP)
+	for mode in func shift; do \
+	    MODE=$$mode openroad -exit -threads $(THREADS) scripts/exception_cover.tcl \
+	        > $(BUILD)/views/jxl_rf_exceptions_$$mode.rpt || { cat $(BUILD)/views/jxl_rf_exceptions_$$mode.rpt; exit 1; }; \
+	    grep -v '^\[INFO' $(BUILD)/views/jxl_rf_exceptions_$$mode.rpt; \
+	done
+
+# The sign-off run reads the final database and its GDS, so the views and the project's own
+# checks run beside it.
+signoff: $(FINISH_STAMP)
+	$(MAKE) -j2 signoff-run own-checks
+
+signoff-run: $(FINISH_STAMP)
+	mkdir -p build/signoff
+	$(call timed,signoff run signoff/jxl_rf.toml -j $(THREADS) --out build/signoff/jxl_rf,signoff run)
+
+own-checks: $(VIEWS_STAMP)
+	$(call timed,$(MAKE) -j4 checks four-state latency-note clock-figures exception-cover,own checks)
 	DB=$(BUILD)/final/jxl_rf_final.odb openroad -exit scripts/check_vt.tcl
 	python3 scripts/scan_shift.py --database $(BUILD)/final/jxl_rf_final.odb
-	signoff run signoff/jxl_rf.toml -j $(THREADS) --out build/signoff/jxl_rf
 
 vectors:
 	python3 model/gen_cases.py

@@ -80,12 +80,28 @@ set_input_delay {*}$apb_side -max 5000 -add_delay [get_ports scan_en]
 
 # RESETS
 # In test mode both resets bypass their synchronizers and reach every synchronous reset
-# directly. Each is bounded to one period of its own clock and has no hold check, since
-# the tester holds a reset steady around the clock edges.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10000
-set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] 10000
-set_false_path -hold -from [get_ports apb_presetn]
+# directly, so the tester drives each as an input of the south edge: against the clock
+# whose registers it reaches, with the 5 ns budget of the scan ports, setup and hold timed.
+set_input_delay {*}$core_side -min 0 [get_ports rst_n]
+set_input_delay {*}$core_side -max 5000 [get_ports rst_n]
+set_input_delay {*}$apb_side -min 0 [get_ports apb_presetn]
+set_input_delay {*}$apb_side -max 5000 [get_ports apb_presetn]
+
+# Each synchronizer's two flops still take their reset at the asynchronous pins, but test
+# mode selects the port over their output (rf_reset_sync), so in this mode no timed path
+# leaves them and their recovery and removal checks bound nothing. scripts/exception_cover.tcl
+# fails if a timed path leaves them in this mode.
+set_false_path -from [get_ports rst_n] -to [get_pins {u_core_reset_sync.*/RESETN}]
+set_false_path -from [get_ports apb_presetn] -to [get_pins {u_apb_reset_sync.*/RESETN}]
+
+# apb_presetn also reaches apb_pready through the port gate pready = rst_n & reset_done
+# (rf_apb_regs), so pready falls in the cycle the reset asserts. At release reset_done is
+# still low, so only the asserting edge passes the gate: an asynchronous assertion, which
+# the two 5 ns port budgets of a timed path through the block cannot describe. Its setup
+# check goes; its hold check stays. The functional bench checks
+# that apb_pready is low at every pclk edge while apb_presetn is low, and that the first
+# access after the release waits (test reset_apb).
+set_false_path -setup -from [get_ports apb_presetn] -to [get_ports apb_pready]
 
 # CROSSINGS
 # The clocks stay asynchronous in test mode, and no chain crosses between them. Every

@@ -9,7 +9,11 @@ set core_utilization 0.56
 set core_aspect 1.6
 set core_margin 2.16
 set height_step 2.16
-set fixed_core {}
+# The outline is fixed at RTL freeze: 56% utilization of the frozen scan netlist at 1.6:1
+# gave this core (4,717 sites by 592 rows), so a die of 259.038 x 164.160 um. It no longer
+# follows the netlist's area; core_utilization and core_aspect stay as the plan's figures
+# that the floorplan check compares with.
+set fixed_core {254.718 159.840}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

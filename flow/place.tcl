@@ -1,19 +1,11 @@
 source [file join [file dirname [file normalize [info script]]] common.tcl]
 
-open_stage pdn
-# The flow SDC leaves scan_en free, so buffer_ports and repair_design buffer it too.
+# Placement continues from the globally placed database (global_place.tcl): it repairs
+# design rules and setup, then legalizes.
+open_stage global_place
 read_sdc constraints/jxl_rf_flow.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
-
-# PORT BUFFERS
-buffer_ports
-
-# GLOBAL PLACEMENT
-# The timing-driven passes keep their repairs. They take about ten minutes each at this
-# size and leave little for setup repair afterwards.
-global_placement -timing_driven -routability_driven -density $place_density
-source $flow_dir/scan_stitch.tcl
 
 # REPAIR
 # Setup is repaired at both corners here. Hold waits for the clock tree.

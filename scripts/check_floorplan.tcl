@@ -8,6 +8,12 @@ set utilization_tolerance 0.01
 set chain_clocks {clk clk clk clk clk clk clk apb_pclk}
 set top_signal_layer M7
 set sram_master fakeram_256x128
+set frozen_core_width 254.718
+set frozen_core_height 159.840
+set frozen_margin 2.16
+set frozen_aspect 1.6
+set aspect_tolerance 0.01
+set die_area_goal 42524
 
 set failures 0
 proc fail {text} {
@@ -24,9 +30,11 @@ proc check {condition text} {
     }
 }
 
-foreach stage {floorplan place} {
-    if {![file exists $build/$stage/${top}_$stage.odb]} {
-        puts "FAIL $build/$stage/${top}_$stage.odb is missing"
+# The placed database, or the one that DB names (CI checks the globally placed one).
+set placed_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$build/place/${top}_place.odb"}]
+foreach file [list $build/floorplan/${top}_floorplan.odb $placed_db] {
+    if {![file exists $file]} {
+        puts "FAIL $file is missing"
         exit 1
     }
 }
@@ -48,7 +56,7 @@ check {abs($utilization - $target_utilization) <= $utilization_tolerance} \
 check {abs($core_utilization - $target_utilization) < 1e-6} "config utilization $core_utilization is the plan's 56%"
 
 # PLACED DESIGN
-read_db $build/place/${top}_place.odb
+read_db $placed_db
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
@@ -59,16 +67,24 @@ proc um {value} {
 }
 
 # OUTLINE
+# The frozen outline of the plan (Floorplan), held here apart from the flow's settings so
+# that a change of config.tcl or of the floorplan script shows as a failure.
 set width [um [$core dx]]
 set height [um [$core dy]]
-if {[llength $fixed_core] == 2} {
-    check {abs($width - [lindex $fixed_core 0]) < 0.06 && abs($height - [lindex $fixed_core 1]) < 0.28} \
-        "core $width x $height um is the fixed outline $fixed_core"
-}
-check {abs($width / $height - $core_aspect) <= 0.05} [format "core aspect %.3f near %.2f" [expr {$width / $height}] $core_aspect]
-check {abs([um [$core xMin]] - $core_margin) < 0.001 && abs([um [$core yMin]] - $core_margin) < 0.001 \
-    && abs([um [expr {[$die xMax] - [$core xMax]}]] - $core_margin) < 0.06 \
-    && abs([um [expr {[$die yMax] - [$core yMax]}]] - $core_margin) < 0.28} "core margin $core_margin um"
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+check {[llength $fixed_core] == 2} "config fixes the outline: fixed_core {$fixed_core}"
+check {abs($width - $frozen_core_width) < 0.0005 && abs($height - $frozen_core_height) < 0.0005} \
+    [format "core %.3f x %.3f um is the frozen %.3f x %.3f um" $width $height $frozen_core_width $frozen_core_height]
+check {abs($die_width - $frozen_core_width - 2 * $frozen_margin) < 0.0005 \
+    && abs($die_height - $frozen_core_height - 2 * $frozen_margin) < 0.0005} \
+    [format "die %.3f x %.3f um is the frozen core with %.2f um margins" $die_width $die_height $frozen_margin]
+check {abs([um [$core xMin]] - $frozen_margin) < 0.0005 && abs([um [$core yMin]] - $frozen_margin) < 0.0005} \
+    [format "core origin at (%.3f, %.3f) um" [um [$core xMin]] [um [$core yMin]]]
+check {$die_width * $die_height <= $die_area_goal} \
+    [format "die area %.1f um2 at most %.0f um2" [expr {$die_width * $die_height}] $die_area_goal]
+check {abs($width / $height - $frozen_aspect) <= $aspect_tolerance} \
+    [format "core aspect %.3f near %.2f" [expr {$width / $height}] $frozen_aspect]
 
 # SRAM ROW
 set site_width 0.054

@@ -284,7 +284,7 @@ def main():
     parser = argparse.ArgumentParser(description="Scan shift simulation through every chain of the layout netlist.")
     parser.add_argument("--database", default=str(BUILD / "cts/jxl_rf_cts.odb"))
     parser.add_argument("--netlist", help="a netlist with stitched chains, in place of one written from --database")
-    parser.add_argument("--chains", default=str(BUILD / "place/jxl_rf_scan_chains.txt"))
+    parser.add_argument("--chains", default=str(BUILD / "global_place/jxl_rf_scan_chains.txt"))
     parser.add_argument("--folder", default=str(BUILD / "checks/scan_shift"))
     arguments = parser.parse_args()
     started = time.time()

@@ -70,3 +70,10 @@ min = 265.0
 [[goal]]
 figure = "bench_min_latency_slack_cycles"
 min = 0
+
+# OUTLINE
+# Fixed at RTL freeze: 56% utilization of the frozen scan netlist at 1.6:1 gives a core of
+# 254.718 x 159.840 um with 2.16 um margins, so a die of 259.038 x 164.160 um.
+[[goal]]
+figure = "die_area_um2"
+max = 42524

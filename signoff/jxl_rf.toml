@@ -20,6 +20,14 @@ sdc = ["constraints/jxl_rf_func.sdc"]
 name = "shift"
 sdc = ["constraints/jxl_rf_shift.sdc"]
 
+# PORTS
+# rst_n sits on the south edge with the APB and scan ports. In shift mode the tester drives
+# it as a timed input, so it takes the south edge's budget of the specification.
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -31,7 +39,7 @@ reason = "Each reset asserts asynchronously and is released through the two-flop
 scheme = "other"
 from = ["rst_n", "apb_presetn"]
 modes = ["shift"]
-reason = "Test mode bypasses both reset synchronizers, and the tester holds each reset steady around the clock edges"
+reason = "Test mode bypasses both reset synchronizers, and the tester drives each reset as a timed input of the clock whose registers it reaches (input delays with setup and hold in the shift SDC)"
 
 [[crossing]]
 scheme = "synchroniser"
