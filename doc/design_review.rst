@@ -9,8 +9,9 @@ Id      Severity Failing case                                                   
 R1      high     With a sigma store of 2 block rows, at W = 16 and N = 4 or 6   3 block rows of 33 blocks, banked by block row modulo 3, safe  bench ``sigma16``
                  pass 2 still reads block row b-2 when the input writes block   for any lag under 16 W slots
                  row b into the same bank
-R2      high     An apply made between strips was loaded at once, so a second  The shadow is loaded only between strips with the pipeline     bench ``apply``
-                 apply replaced it and a 256-wide strip ran as 240-wide rows    empty, and a strip always uses one configuration
+R2      high     An apply made between strips was loaded at once, so a          The shadow is loaded only between strips with the pipeline     bench ``apply``
+                 second apply replaced it and a 256-wide strip ran as 240-wide  empty, and a strip always uses one configuration
+                 rows
 R3      high     Pass 0's window (1,332 flops, 485 um2) does not fit the 16 um  Only capture and write-word registers sit in the channel, the  CI floorplan check, placed density
                  channel beside ``rd_out`` (439 um2 inside the halos)           windows sit in the band below                                  map in the placement run record
 R4      medium   A drain after every strip makes a 4K frame take 33.35 ms       The next strip enters during the old strip's flush unless an   bench ``workload`` (``mpixel_per_s``),
@@ -40,7 +41,7 @@ S2      high     An apply made while a strip drains, before the next strip's    
                  first pixel, changed the configuration under the draining      drains, and the shadow loads with the pipeline empty           drain)
                  strip
 S3      medium   Stage control behind a clock gate that only opens when a slot  Every clock gate is open while the core reset is asserted,     bench ``reset_core`` (reset with
-                 runs kept its state through ``rst_n`` with the output stalled  and the reset lasts two edges after the gates open            the output stalled)
+                 runs kept its state through ``rst_n`` with the output stalled  and the reset lasts two edges after the gates open             the output stalled)
 S4      medium   The bank counter restarted at every strip, so the next         The bank counter advances at every block row and never         bench ``sigma16`` (back-to-back
                  strip's block row 0 overwrote the bank that the old strip's    restarts between strips                                        strips of 32 rows)
                  last rows still read

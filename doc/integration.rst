@@ -1,7 +1,25 @@
 jxl_rf integration notes
 ========================
 
-``jxl_rf`` is one flat hard macro. It abuts the inverse transform on its west edge and faces color conversion across a routing channel on its east edge. The APB port, scan, test and reset pins and both clocks are on the south edge.
+``jxl_rf`` is one flat hard macro of 259.038 x 164.160 um. It abuts the inverse transform on its west edge and faces color conversion across a routing channel on its east edge. The APB port, scan, test and reset pins and both clocks are on the south edge. ``make views`` writes the hand-off into ``build/jxl_rf/views/``: GDS, LEF abstract, netlist, Liberty models at SS and FF, SPEF, the SDC of each mode (``jxl_rf_func.sdc``, ``jxl_rf_shift.sdc``) and the scan chain description, each read back once by the tool that uses it. The SDC files are written by OpenSTA's ``write_sdc`` and source no file.
+
+Unless a run is named, the measured figures below come from the final database of run 09 (commit 67ee020), whose outline, pins and clock tree the closure commit keeps. Figures that rest on the SRAM's typical-only model are estimates: every timing figure of a path through an SRAM, and the SRAM clock pins' arrival.
+
+Pins
+----
+
+=============================================================== ===== ===== ===========================
+Pins                                                            Edge  Layer Note
+=============================================================== ===== ===== ===========================
+``pix_in_*``, ``pix_in_ready``                                  west  M4    below Gaborish's SRAM
+``pix_out_*``, ``pix_out_ready``                                east  M4    below pass 2's SRAM
+``apb_*`` (with ``apb_pclk``), ``rst_n``                        south M5
+``clk``                                                         south M5    near the middle of the edge
+``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` south M5    test only
+``VDD``, ``VSS``                                                top   M9    12 pin shapes each
+=============================================================== ===== ===== ===========================
+
+Signals use M2 to M7 inside the block. Pins stand 2 um or more from the corners.
 
 Port budgets
 ------------
@@ -12,22 +30,71 @@ The budgets are the specification's and are counted from the mean clock arrival 
 Ports              Edge      Budget outside     Reason
 ================== ========= ================== ==============================================
 ``pix_in_*`` in    west      380 ps input delay the inverse transform abuts
-``pix_in_ready``   west      420 ps output delay the inverse transform abuts
-``pix_out_*`` out  east      470 ps output delay color conversion sits across a channel
-``pix_out_ready``  east      420 ps input delay color conversion sits across a channel
+``pix_in_ready``   west      420 ps output      the inverse transform abuts
+``pix_out_*`` out  east      470 ps output      color conversion sits across a channel
+``pix_out_ready``  east      420 ps input       color conversion sits across a channel
 ``apb_*``          south     5 ns in and out    APB at 100 MHz
 ``scan_*``         south     5 ns in and out    scan shift at 100 MHz, test mode only
+``rst_n``          south     5 ns input         test mode only; asynchronous in functional mode
 ================== ========= ================== ==============================================
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output to see 5 fF, except ``pix_out_*``, which see 10 fF.
 
-Clocks and resets
------------------
+Supplies and IR drop
+--------------------
 
-``clk`` runs at 943 ps and ``apb_pclk`` at 10 ns. The two are asynchronous. The block synchronizes its own resets, so ``rst_n`` and ``apb_presetn`` can assert and release at any time. No sequencing between them is needed. After ``rst_n`` the block accepts no pixel until a configuration has been applied.
+``VDD`` and ``VSS`` are on M9 at the top of the block's grid: follow-pins on M1 and M2, straps on M5, M6, M8 and M9, and M7 for via stacks. The static IR-drop limit of the specification is 3% for the block and the parent's grid together, since their drops add. The block's own drop, with ideal supplies on its 12 M9 pin shapes of each net, is 0.92% on ``VDD`` and 1.17% on ``VSS`` (sign-off of run 09, switching power of the bench's workload), so the parent may use 1.8% of the supply at the macro's pins. The block takes 80.0 mW in the bench's workload at the typical corner, 35.7 mW of it in the six SRAMs (estimate), by the sign-off of run 09.
 
-Programming
------------
+Clocks
+------
+
+``clk`` runs at 943 ps and ``apb_pclk`` at 10 ns; the two are asynchronous. The insertion delay below runs from the clock port to each register's clock pin, with the parasitics extracted from the layout and no derate (``scripts/clock_figures.tcl``, one corner a session, on the final database of run 09). The Liberty models carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``.
+
+============================================== ====== ====== ======== ========= ======== =========
+Registers                                      Corner Pins   Min (ps) Mean (ps) Max (ps) Skew (ps)
+============================================== ====== ====== ======== ========= ======== =========
+``clk``, all                                   SS     11,039 266.0    295.5     410.2    144.2
+``clk``, all                                   FF     11,039 154.7    180.9     283.1    128.4
+``clk``, west port registers (``pix_in_*``)    SS     179    278.9    296.0     313.9    34.9
+``clk``, west port registers (``pix_in_*``)    FF     179    165.4    177.2     192.0    26.6
+``clk``, east port registers (``pix_out_*``)   SS     153    278.9    287.2     295.0    16.0
+``clk``, east port registers (``pix_out_*``)   FF     153    165.4    176.4     179.8    14.4
+``apb_pclk``, all                              SS     415    110.8    114.1     118.9    8.1
+``apb_pclk``, all                              FF     415    63.3     66.7      71.5     8.2
+``apb_pclk``, south port registers (``apb_*``) SS     406    110.8    114.1     118.9    8.1
+``apb_pclk``, south port registers (``apb_*``) FF     406    63.3     66.7      71.5     8.2
+``clk``, the six SRAM clock pins (estimate)    SS     6      246.6    265.9     294.8    48.2
+``clk``, the six SRAM clock pins (estimate)    FF     6      154.2    168.4     198.5    44.2
+============================================== ====== ====== ======== ========= ======== =========
+
+The SRAMs are clocked ahead of their registers by plan, to give the macro's input hold and its read path the same time (the plan's 50 ps lead at SS, about half at FF). Their offsets from the mean of the ``clk`` registers are:
+
+======================================== =============== ============== =============== ==============
+SRAM                                     SS arrival (ps) SS offset (ps) FF arrival (ps) FF offset (ps)
+======================================== =============== ============== =============== ==============
+Gaborish, ``u_gaborish_lines.u_sram0``   253.5           -42.0          159.2           -21.7
+pass 0, ``u_pass0_lines.u_sram0``        289.9           -5.6           184.9           +4.1
+pass 0, ``u_pass0_lines.g_pair.u_sram1`` 294.8           -0.7           198.5           +17.6
+pass 1, ``u_pass1_lines.u_sram0``        246.6           -48.9          156.8           -24.1
+pass 1, ``u_pass1_lines.g_pair.u_sram1`` 258.2           -37.4          156.6           -24.2
+pass 2, ``u_pass2_lines.u_sram0``        252.2           -43.3          154.2           -26.6
+======================================== =============== ============== =============== ==============
+
+The pass 0 pair is clocked at about the registers' mean rather than the planned lead: its read path and input hold meet timing at both corners in the sign-off of run 09, but with less room than the other four SRAMs. The parent sees only the port registers' arrival above.
+
+Resets
+------
+
+Both resets assert asynchronously and release through two-flop synchronizers of their own clock, so ``rst_n`` and ``apb_presetn`` can assert and release at any time, alone or together; no sequencing between them is needed.
+
+- ``rst_n`` alone clears the pipeline, the FIFO, the strip counters and the protocol error bit, and makes the shadow configuration not valid. ``pix_in_ready`` and ``pix_out_valid`` fall in the cycle in which ``rst_n`` falls. After the release the block accepts no pixel until a configuration has been applied. The APB registers keep their values.
+- ``apb_presetn`` alone returns the APB registers to their reset values and withdraws a pending apply; the core keeps its shadow and goes on filtering. ``apb_pready`` falls in the cycle in which ``apb_presetn`` falls, and the port completes no transfer until the APB side's internal reset has been released.
+- Both together leave the block as after power-up: software writes the configuration and applies it.
+
+:doc:`interface` (Resets) gives the full rules.
+
+Programming and apply
+---------------------
 
 1. Write the configuration registers (see :doc:`interface`, Registers).
 2. Write 1 to ``CONTROL.apply``.
@@ -36,12 +103,26 @@ Programming
 
 A frame of 3840 x 2160 with 7-column aprons is 16 strips of 254 columns. At one pixel every four cycles it takes 33.1 ms, against 33.3 ms for 30 frames/s. The margin is 0.7%, so the strips must follow each other with no gap and no apply between them.
 
-Test
-----
+Latency
+-------
 
-``test_mode`` must be held at 0 in functional mode. In test mode the clock gates are open and the reset synchronizers are bypassed. The eight scan chains, their clocks, lengths and the flops in order are listed in the hand-off's scan chain file. The ASAP7 scan flop has an inverted output, so the chains invert at every flop.
+A pixel leaves the block a fixed number of ``clk`` cycles after it entered, with the output unstalled. The bound of the specification is 28 W + 120 cycles for a strip of width W. Measured in RTL simulation (:doc:`latency`, written by ``scripts/latency_note.py``):
 
-Power
------
+======= ======================== ================ ==============
+Width W Largest latency (cycles) Bound 28 W + 120 Slack (cycles)
+======= ======================== ================ ==============
+16      554                      568              14
+17      582                      596              14
+32      1002                     1016             14
+64      1898                     1912             14
+128     3690                     3704             14
+254     7218                     7232             14
+256     7274                     7288             14
+======= ======================== ================ ==============
 
-The supply pins are on M9. The static IR-drop limit is 3% for the block, which the parent must share with its own grid, since their drops add.
+The largest latency is 28 W + 106 cycles at every width measured, 14 cycles inside the bound.
+
+Test mode and the chains
+------------------------
+
+``test_mode`` must be held at 0 in functional mode. In test mode the clock gates are open, the reset synchronizers pass ``rst_n`` and ``apb_presetn`` straight through, and ``scan_out`` carries the chain outputs; ``scan_en`` selects shift. There are eight chains: chains 0 to 6 shift on ``clk`` and chain 7 on ``apb_pclk``, 11,450 flops in all. The hand-off's scan chain file lists each chain's clock, length and ports and its flops in order, with the inversions from ``scan_in`` to each flop and from each flop to ``scan_out``: the ASAP7 scan flop has only an inverted output, so the chains invert at every flop. In shift mode both resets are timed as inputs of the south edge against the clock whose registers they reach, with the 5 ns budget and a hold check.

@@ -73,14 +73,14 @@ Reads of the configuration registers return what software wrote. The filter uses
 Status bits
 ~~~~~~~~~~~
 
-============= ==================================================================================
-Bit           Set while
-============= ==================================================================================
-``busy``      the core holds a pixel that has been accepted and not yet output
-``apply_pending`` an apply has been written and the core has not yet taken it (the request and acknowledge are not both back to 0)
-``shadow_valid`` the core's shadow configuration has been loaded since the last ``rst_n``
+================== ============================================================================================================================================
+Bit                Set while
+================== ============================================================================================================================================
+``busy``           the core holds a pixel that has been accepted and not yet output
+``apply_pending``  an apply has been written and the core has not yet taken it (the request and acknowledge are not both back to 0)
+``shadow_valid``   the core's shadow configuration has been loaded since the last ``rst_n``
 ``protocol_error`` a strip ended with ``pix_in_last`` off column W-1, or was shorter than 8 rows, since the last apply that the core took or the last ``rst_n``
-============= ==================================================================================
+================== ============================================================================================================================================
 
 ``busy``, ``shadow_valid`` and ``protocol_error`` cross from ``clk`` through two-flop synchronizers, so they follow the core a few ``pclk`` cycles late.
 

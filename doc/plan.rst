@@ -52,13 +52,13 @@ Edge-preserving passes
 
 Pass k (0, 1, 2) weighs a set of neighbors ``n`` of the center:
 
-==== ============================================ ====================
-Pass Neighbors (dx, dy)                           Patch ``Q``
-==== ============================================ ====================
-0    the 12 offsets with 1 <= abs(dx) + abs(dy) <= 2  plus: (0,0), (0,-1), (-1,0), (1,0), (0,1)
-1    (0,-1), (-1,0), (1,0), (0,1)                 plus
-2    (0,-1), (-1,0), (1,0), (0,1)                 center only: (0,0)
-==== ============================================ ====================
+==== ================================================== ==========================================
+Pass Neighbors (dx, dy)                                 Patch ``Q``
+==== ================================================== ==========================================
+0    the 12 offsets with 1 <= abs(dx) + abs(dy) <= 2    plus: (0,0), (0,-1), (-1,0), (1,0), (0,1)
+1    (0,-1), (-1,0), (1,0), (0,1)                       plus
+2    (0,-1), (-1,0), (1,0), (0,1)                       center only: (0,0)
+==== ================================================== ==========================================
 
 Pass 0 therefore reads pixels up to 3 away from the center (radius 3), pass 1 up to 2 and pass 2 up to 1. Each pixel is read through the stage's own mirroring, coordinate by coordinate.
 
@@ -142,16 +142,16 @@ Configuration is taken only between strips, with the pipeline empty (see :doc:`i
 Pipeline
 --------
 
-======================= ====== ============ ================ ==========================
-Stage                   Radius Lines stored SRAMs            Depth budget at N = 3
-======================= ====== ============ ================ ==========================
-Input register, counters 0     0                             3 cycles, waiting included
-Gaborish                1      2            1 (2 lines/word) 10 cycles
-Pass 0                  3      6            2 (3 + 3)        34 cycles
-Pass 1                  2      4            2 (2 + 2)        22 cycles
-Pass 2                  1      2            1 (2 lines/word) 16 cycles
-Output FIFO             0      0                             3 cycles
-======================= ====== ============ ================ ==========================
+======================== ====== ============ ================ ==========================
+Stage                    Radius Lines stored SRAMs            Depth budget at N = 3
+======================== ====== ============ ================ ==========================
+Input register, counters 0      0                             3 cycles, waiting included
+Gaborish                 1      2            1 (2 lines/word) 10 cycles
+Pass 0                   3      6            2 (3 + 3)        34 cycles
+Pass 1                   2      4            2 (2 + 2)        22 cycles
+Pass 2                   1      2            1 (2 lines/word) 16 cycles
+Output FIFO              0      0                             3 cycles
+======================== ====== ============ ================ ==========================
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -242,15 +242,15 @@ Six ``fakeram_256x128`` macros (16.72 x 84 um) stand behind ``rf_sram_256x128``.
 Floorplan
 ---------
 
-Trial synthesis gave twice the estimate below, so the outline was recomputed from the scan netlist at N = 3. For the RTL of commit 6ddfbc2, which we propose to freeze, the floorplan stage measured:
+The RTL is frozen at commit 6ddfbc2. Trial synthesis gave twice the first estimate (below), so the outline was computed from the scan netlist of that commit at N = 3, and ``flow/config.tcl`` now fixes it (``fixed_core``); it no longer follows the netlist's area. The floorplan stage measured, for that netlist:
 
 - standard cells 14,212.1 um2, taps 142.4 um2 (4,883 cells) and SRAMs 8,426.9 um2, 22,781.4 um2 in all,
-- core at 56%: 22,801.7 / 0.56 = 40,717 um2 with the first pass's tap estimate, on the placement grid 254.718 x 159.840 um (aspect 1.594, utilization 55.95% with the real taps),
-- core margins of 2.16 um on every side, for a die of 259.038 x 164.160 um (42,524 um2).
+- core at 56%: 22,801.7 / 0.56 = 40,717 um2 with the first pass's tap estimate, on the placement grid 254.718 x 159.840 um (4,717 sites by 592 rows, aspect 1.594, utilization 55.95% with the real taps),
+- core margins of 2.16 um on every side, for a die of 259.038 x 164.160 um (42,524 um2), which the locked limits hold as the goal ``die_area_um2``.
 
-``flow/config.tcl`` fixes these numbers once the freeze is agreed. The plan's first estimate follows.
+The floorplan check (``scripts/check_floorplan.tcl``) holds the core, the die, the core's origin, the aspect and the die-area goal to these figures, independently of ``flow/config.tcl``.
 
-The standard cells were estimated at 7,150 um2 (about 7,500 scan flops at 0.36 um2, of which the windows take 2,600, and 42,500 logic cells at 0.1 um2), the taps at 165 um2 and the six SRAMs at 8,430 um2. Utilization is cells, taps and SRAMs over the core, measured on the scan netlist at the floorplan. At 56% the core is about 28,100 um2, or 212 x 133 um at 1.6:1. The outline is recomputed from trial synthesis and fixed at RTL freeze.
+The standard cells were first estimated at 7,150 um2 (about 7,500 scan flops at 0.36 um2, of which the windows take 2,600, and 42,500 logic cells at 0.1 um2), the taps at 165 um2 and the six SRAMs at 8,430 um2. Utilization is cells, taps and SRAMs over the core, measured on the scan netlist at the floorplan. At 56% that estimate gave a core of about 28,100 um2, or 212 x 133 um at 1.6:1.
 
 - The SRAMs form one row along the north edge, flush with it, in data-flow order from west to east. Gaborish's SRAM (MY, pins east) is at the west edge, then the pass 0 pair (MY and R0, pins facing across a 16 um channel), the pass 1 pair in the same way, and pass 2's SRAM (R0, pins west) at the east edge. No SRAM is rotated, because its M4 pins would then leave across the M4 direction.
 - Each pair's channel holds only its capture and write-word registers next to ``rd_out``. Every window sits in the logic band directly below its SRAMs. The band holds the stages from west to east under their SRAMs, and pass 0's arithmetic spreads under its pair and the gap towards pass 1.
@@ -258,3 +258,38 @@ The standard cells were estimated at 7,150 um2 (about 7,500 scan flops at 0.36 u
 - Gaps beside a macro narrower than 14 um are blocked, since they get no taps.
 - Power grid: M1 and M2 follow-pins, M5 and M6 straps, M7 only for via stacks, M8 and M9 straps, block pins on M9. The SRAM supply pins (M4) join M5 straps over the macros. Signals use M1 to M7.
 - Clock: the ``clk`` tree starts near the middle of the south edge, with the SRAM clock pins on the register tree. ``pclk`` has its own tree at the APB registers.
+
+Planned size
+------------
+
+The requirements estimate about 50,000 placed cells. Trial synthesis corrected that estimate to about 106,000 synthesized cells at N = 3 (trial synthesis run record): 106,475 cells, 100,891 without buffers and ties, and 11,455 flops for the RTL of commit 1c15cf0. The design is neither padded nor cut to either figure; the difference is arithmetic that the specification asks for. By stage, with the same recipe:
+
+================================== ========= =========== =====================================================
+Stage                              Cells     Flops       What takes the cells
+================================== ========= =========== =====================================================
+Gaborish                           3,572     297         the 3 x 3 kernel of three channels
+Pass 0                             31,825    2,820       12 neighbors, plus-shaped patch, 7 multipliers a lane
+Pass 1                             15,077    1,342       4 neighbors, plus-shaped patch
+Pass 2                             17,160    1,151       4 neighbors, center-only patch
+Windows, line buffers, sigma store not apart about 5,300
+Control, APB, input and output     not apart
+Synthesized, in all                106,475   11,455
+================================== ========= =========== =====================================================
+
+The stage rows were synthesized one stage at a time; the windows, line buffers, sigma store, control and ports were not synthesized apart, so their cells are the remainder of the total (about 38,800). ABC maps adders to XOR2, NOR2 and MAJ cells (16,714 XOR2x2 and 4,022 MAJx2), which inflates the count more than the area.
+
+The flow then adds cells: the placement stage's port and repair buffers bring the placed design to 116,287 cells, the clock tree and hold buffers to 126,924 (run record 07), and the final database holds 127,949 besides fill (run record 09). The locked limits plan 100,000 synthesized cells, which the synthesized netlist meets.
+
+Routing and the ECO
+-------------------
+
+The routing stage routes the block globally and in detail. The ECO stage then fixes the last setup, hold, slew and port-buffer misses on the routed database with its extracted parasitics, redoes the global route of the nets whose pins changed, removes every signal and clock wire, and lays the whole block again from the guides. The block is therefore routed in detail twice, about 90 minutes each at 8 threads with a peak of about 41 GB (run record 09).
+
+The ECO keeps the full second routing because routing with the old wires kept did not finish (run records 08 and 09). Twice the detailed router stopped at a flop's SE pin without an access point (DRT-1231). What was established:
+
+- Pin access found an access point for every pin of the edited database, and the flop and its neighbours in the row kept their masters and places.
+- In the second run no net that reaches an SE pin had lost its wires, and the stop came at the same pin; re-placing the fill was ruled out by a run without fill.
+- With the old wires kept, the router still swept every region of the block in its first iteration, so keeping them saved no time: its track assignment covered 489,325 vertical wires against 489,065 in a full routing.
+- With every signal and clock wire removed and the guides kept, the router passed the same point with no DRT-1231, and the stage then routed clean in one attempt.
+
+The cause inside the router was not traced: the kept wires and vias around the pin were not examined, and no further run was made, since each attempt needs the machine's whole memory for up to an hour. The full second routing therefore stays. A metal-only change after release would not keep the frozen wires with this flow.

@@ -248,6 +248,18 @@ def case_phases(rng):
     return strips
 
 
+def case_edges(rng):
+    # Strips of 8 and 9 rows back to back, so that flush rows meet strip edges above and
+    # below every center, and strips whose last pixel lies at column 0 or mid-row, so that a
+    # closed strip waits at column 0 while no slot runs.
+    regs = registers(16, scales=TUNED_SCALES, mult=TUNED_MULT)
+    layout = ((9, 8 * 16 + 1, APPLY), (8, 8 * 16, 0), (9, 9 * 16, 0), (9, 8 * 16 + 1, 0), (9, 8 * 16 + 6, 0), (8, 8 * 16, 0), (9, 9 * 16, 0))
+    strips = []
+    for rows, count, flags in layout:
+        strips.append(make_strip(rng, regs, rows, flags, count=count))
+    return strips
+
+
 CASES = (
     ("basic", case_basic),
     ("workload", case_workload),
@@ -261,6 +273,7 @@ CASES = (
     ("reset_apb", case_reset_apb),
     ("sigma16", case_sigma16),
     ("phases", case_phases),
+    ("edges", case_edges),
 )
 
 

@@ -118,11 +118,12 @@ proc of_clock {clock pins} {
     global registers
     set result {}
     foreach pin $pins {
-        if {[dict exists $registers($clock) [get_full_name $pin]]} {
-            lappend result $pin
+        set name [get_full_name $pin]
+        if {[dict exists $registers($clock) $name]} {
+            dict set result $name $pin
         }
     }
-    return $result
+    return [dict values $result]
 }
 figures "clk, west port registers (pix_in_*)" [of_clock clk [port_registers {pix_in_valid pix_in_data* pix_in_sigma* pix_in_last} {pix_in_ready}]]
 figures "clk, east port registers (pix_out_*)" [of_clock clk [port_registers {pix_out_ready} {pix_out_valid pix_out_data* pix_out_last}]]

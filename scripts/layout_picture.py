@@ -24,10 +24,64 @@ STAGE_COLORS = {
 }
 OTHER_FLOP = (110, 80, 40)
 
+# UNITS
+# With --units every placed standard cell takes the colour of its unit. Flat synthesis names
+# only the registers, so each logic cell takes the unit of the nearest register that its
+# output reaches. Cells that reach none (clock tree, port and repair buffers) stay grey.
+UNIT_COLORS = {
+    "gaborish": (40, 160, 60),
+    "pass0": (220, 90, 30),
+    "pass1": (150, 60, 170),
+    "pass2": (30, 140, 200),
+    "lines and windows": (230, 190, 40),
+    "control and APB": (200, 30, 90),
+}
+UNLABELLED = (150, 150, 150)
+
 
 def stage_of(name):
     match = re.match(r"u_(gaborish|pass0|pass1|pass2)", name)
     return match.group(1) if match else None
+
+
+def unit_of(name):
+    if re.match(r"u_(gaborish|pass0|pass1|pass2)_(lines|window)\b", name) or name.startswith("u_sigma_store"):
+        return "lines and windows"
+    match = re.match(r"u_(gaborish|pass0|pass1|pass2)\b", name)
+    if match:
+        return match.group(1)
+    return "control and APB"
+
+
+def cell_units(block):
+    """Unit of each instance: registers by name, logic by the nearest register downstream."""
+    units = {}
+    frontier = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isSequential() or master.isBlock():
+            units[inst.getName()] = unit_of(inst.getName())
+            frontier.append(inst)
+    while frontier:
+        following = []
+        for inst in frontier:
+            unit = units[inst.getName()]
+            for iterm in inst.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                net = iterm.getNet()
+                if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+                    continue
+                for driver in net.getITerms():
+                    if not driver.isOutputSignal():
+                        continue
+                    source = driver.getInst()
+                    if source.getName() in units or source.getMaster().isSequential():
+                        continue
+                    units[source.getName()] = unit
+                    following.append(source)
+        frontier = following
+    return units
 
 
 def write_png(path, width, height, pixels):
@@ -49,7 +103,9 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    database_path, picture_path = sys.argv[1], sys.argv[2]
+    arguments = [argument for argument in sys.argv[1:] if not argument.startswith("--")]
+    by_unit = "--units" in sys.argv[1:]
+    database_path, picture_path = arguments[0], arguments[1]
     database = odb.dbDatabase.create()
     odb.read_db(database, database_path)
     block = database.getChip().getBlock()
@@ -84,6 +140,7 @@ def main():
         fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), ROW)
 
     # CELLS
+    units = cell_units(block) if by_unit else {}
     flops = []
     for inst in block.getInsts():
         master = inst.getMaster()
@@ -100,6 +157,11 @@ def main():
                     fill(box.xMax() - stripe, box.yMin(), box.xMax(), box.yMax(), SRAM_PINS)
         elif master.getType() == "CORE_WELLTAP" or not inst.isPlaced():
             continue
+        elif by_unit:
+            if master.getType().startswith("CORE") and master.getType() != "CORE":
+                continue
+            unit = units.get(inst.getName())
+            fill(box.xMin(), box.yMin(), box.xMax(), box.yMax(), UNIT_COLORS.get(unit, UNLABELLED))
         elif master.isSequential():
             flops.append(inst)
         else:

@@ -114,6 +114,7 @@ module jxl_rf_tb;
   logic [47:0] out_words [MAX_PIXELS + 1];
 
   string test_name;
+  string pace_name;
   int strip_total;
   int pixel_total;
   int strip_first [MAX_STRIPS + 1];
@@ -1015,7 +1016,11 @@ module jxl_rf_tb;
       "stalls": pace = PACE_RANDOM;
       default: pace = PACE_FOUR;
     endcase
-    figure_latency = test_name != "stalls" && test_name != "reset_core";
+    // Any case may also run with random gaps and output stalls (+pace=random).
+    if ($value$plusargs("pace=%s", pace_name) && pace_name == "random") begin
+      pace = PACE_RANDOM;
+    end
+    figure_latency = pace != PACE_RANDOM && test_name != "reset_core";
 
     // Both resets fall before the first edge of either clock, so the asynchronous path acts
     #0.25;

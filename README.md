@@ -1,47 +1,55 @@
 # jxl_rf
 
-`jxl_rf` is the JPEG XL restoration filter of one image-decoder pipe: Gaborish smoothing followed by the three passes of the edge-preserving filter, on a stream of 36-bit XYB pixels in strips of up to 256 columns. It is built as one flat ASAP7 macro with six 256x128 line-buffer SRAMs, clocked at 1.06 GHz (943 ps), and takes one pixel every four cycles (265 Mpixel/s, enough for 4K30).
+`jxl_rf` is the JPEG XL restoration filter of one image-decoder pipe: Gaborish smoothing followed by the three passes of the edge-preserving filter, on a stream of 36-bit XYB pixels in strips of up to 256 columns. It is built as one flat ASAP7 macro of 259.038 x 164.160 um with six 256x128 line-buffer SRAMs, clocked at 1.06 GHz (943 ps), and takes one pixel every four cycles (265 Mpixel/s, enough for 4K30).
 
-![Routed layout, M3 to M7](runs/img/09_final.png)
+![Placed cells by unit under the SRAM row](runs/img/09_units.png)
 
-The design is not signed off. The table gives each target of the specification against the latest measured result, with the run record in `runs/` that made it. Figures that rest on the SRAM's typical-only model are estimates.
+Placed cells of the final database of run 09 (commit 67ee020) by unit, routing left out: Gaborish green, pass 0 orange, pass 1 purple, pass 2 blue, line buffers, windows and sigma store yellow, control, APB and the pixel ports red, clock, port and repair buffers grey; the SRAMs dark blue with their pin edge in gold, and the two SRAM channels outlined. Written by `openroad -python scripts/layout_picture.py --units DATABASE PICTURE`.
+
+## Status
+
+The design is not signed off. The last full sign-off (run 09, final database of commit 67ee020) ended SIGNOFF OPEN with only the mutants open. The closure commit c482a7c, which fixes the outline and changes the shift-mode SDC, has not yet been built from an empty folder in one `make signoff`. Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | sign-off on the final database after the ECO: WNS +10.4 ps, no endpoint misses | [09](runs/09_eco_routed.rst), 67ee020 |
-| Hold at SS and FF | WNS >= 0 | sign-off on the final database after the ECO: +6.6 ps at FF, the worst mode and corner | [09](runs/09_eco_routed.rst), 67ee020 |
+| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | +10.4 ps, no endpoint misses | [09](runs/09_eco_routed.rst), 67ee020 |
+| Hold at SS and FF | WNS >= 0 | +6.6 ps at FF, the worst mode and corner | [09](runs/09_eco_routed.rst), 67ee020 |
 | Throughput | 265 Mpixel/s | 265.15 Mpixel/s (bench `workload`) | bench, 1c15cf0 |
-| Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width and in every paced bench run | [latency note](doc/latency.rst), 31b228f |
-| Placed cells | about 50,000 | 116,287 at placement; 126,924 after the clock tree with its hold buffers, taps included (run 07); 127,949 in the final database besides fill | [09](runs/09_eco_routed.rst), 67ee020 |
-| Starting utilization | 56% | 55.95% at the floorplan | [02](runs/02_placement.rst), 957067b |
-| Outline | rectangle about 1.6:1 | core 255.312 x 159.840 um, die 259.632 x 164.160 um (1.597) | [02](runs/02_placement.rst), 957067b |
+| Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width | [latency note](doc/latency.rst), 31b228f |
+| Placed cells | about 50,000; corrected by trial synthesis to about 106,000 synthesized at N = 3 (plan, Planned size) | 106,475 synthesized; 116,287 at placement; 127,949 in the final database besides fill | [01](runs/01_trial_synthesis.rst), [09](runs/09_eco_routed.rst) |
+| Outline | rectangle about 1.6:1 at 56% utilization; die at most 42,524 um2 | core 254.718 x 159.840 um, die 259.038 x 164.160 um (42,524 um2, aspect 1.594), fixed in `flow/config.tcl` | [09](runs/09_eco_routed.rst), 67ee020 |
 | SLVT share | at most 32% of cells | 1.1% of the final cells | [09](runs/09_eco_routed.rst), 67ee020 |
 | Window and sigma fanout | at most 24 loads | at most 7 (synthesized netlist) | [02](runs/02_placement.rst), 957067b |
-| Scan | 8 chains, clocks not mixed | 8 chains, 11,450 flops, shift simulation on the final database passes on every chain | [09](runs/09_eco_routed.rst), 67ee020 |
-| Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow at the full global route (run 07); 0 detailed-route violations after the ECO, M2 to M7; signoff routing and drc pass | [09](runs/09_eco_routed.rst), 67ee020 |
-| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 98.4% branches; 25 of 30 and 20 of 20 (open) | CI, 163acbe |
-| DRC, LVS, IR drop, power, full sign-off | specification limits | drc, lvs, ir, power (80.0 mW), slack and electrical pass; the full run ends SIGNOFF OPEN, with only mutants open against its pending row | [09](runs/09_eco_routed.rst), 67ee020 |
+| Scan | 8 chains, clocks not mixed | 8 chains, 11,450 flops; shift simulation on the final database passes on every chain | [09](runs/09_eco_routed.rst), 67ee020 |
+| Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow; 0 detailed-route violations after the ECO, M2 to M7 | [09](runs/09_eco_routed.rst), 67ee020 |
+| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 98.4% branches; 25 of 30 (open) and 20 of 20 | [09](runs/09_eco_routed.rst), 67ee020 |
+| DRC, LVS, IR drop, power | specification limits | pass; power 80.0 mW | [09](runs/09_eco_routed.rst), 67ee020 |
 
-What is open is listed in `signoff/pending`, each item with its figure.
+Closed:
 
-## RTL freeze
+- Setup, hold, slew, port buffers, DRC, LVS, IR drop and power on the final database of run 09.
+- The outline is fixed, and the floorplan check holds it to the frozen figures and the die-area goal.
+- The hand-off views are built by `make views` and read back by the tool that uses each.
+- In shift mode both resets are timed as the tester's inputs, with setup and hold.
 
-We propose to freeze the RTL at commit 6ddfbc2. The outline that 56% utilization gives for its scan netlist at 1.6:1, measured by the floorplan stage of the CI run of that commit, is a core of 254.718 x 159.840 um (40,717 um2, aspect 1.594) with 2.16 um margins, a die of 259.038 x 164.160 um (42,524 um2). The same run placed the design at WNS -2.1 ps, TNS -3.9 ps at SS. The derivation is in the plan, Floorplan.
+Open, each with its figure in `signoff/pending` or in run record 10:
 
-## Layout of the repository
+- Mutants: 25 of 30 caught against a bar of 26.
+- One clean `make signoff` of the closure commit, and release 1.0 with `signoff run --release`, have not been run. The flow routes the block in detail twice, and the whole build takes about six hours at 8 threads.
+- The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO).
+- CI runs the flow to global placement; its time is recorded in run record 10 and is above the aim of 20 minutes.
 
-| Folder | Contents |
+## Documents
+
+| Document | Contents |
 |---|---|
-| `doc/` | the specification (`plan.rst`, `interface.rst`), integration notes, the verification plan and the design review table |
-| `rtl/` | the SystemVerilog RTL, one module per file; `rtl/sim/` holds the project's own simulation models of the SRAM and clock-gate cells |
-| `tb/` | the self-checking top-level testbench |
-| `model/` | the bit-exact fixed-point model in Python and the generator of the bench vectors |
-| `tests/cases/` | bench vectors written by `model/gen_cases.py` |
-| `constraints/` | SDC of the functional and scan-shift modes, and the flow's own SDC with the test inputs free |
-| `flow/` | Yosys and OpenROAD scripts, one per stage, with the settings in `flow/config.tcl` |
-| `scripts/` | the project's own checks (floorplan, fanout, SLVT share) and the layout picture |
-| `signoff/` | the sign-off configuration, the locked limits and the list of open items |
-| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv`, the sign-off figures written by `signoff run --record` |
+| `doc/plan.rst` | the specification: arithmetic, strips, pipeline, clocks, floorplan, planned size, routing and the ECO |
+| `doc/interface.rst` | ports, registers and what is seen at them |
+| `doc/integration.rst` | notes for the parent: pins, supplies, clocks with measured insertion delay, resets, programming, test, latency |
+| `doc/model.rst` | how to run the fixed-point model |
+| `doc/latency.rst` | the measured latency for each strip width |
+| `doc/verification.rst`, `doc/design_review.rst` | the verification plan and the design review table |
+| `runs/runs.rst` | the table of runs, with a record of each run that decided something |
 
 ## Tools
 
@@ -53,6 +61,10 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the sign-off checks of the RTL and bench with coverage and mutants (`signoff run signoff/jxl_rf.toml --only lock,design,bench,coverage,mutants`) beside the flow through placement, then `signoff run --early` on the placed database, the floorplan check, and the fanout and SLVT checks. Single stages are `make synth`, `make floorplan`, `make pdn`, `make place`, `make cts`, `make route`, `make eco`, `make eco-vt`, `make finish` and `make views`. The ECO stage (`flow/eco.tcl`, settings in `flow/config_eco.tcl`) works on the routed database with the parasitics extracted from it: it gives SLVT cells to the worst setup paths, upsizes the drivers of nets over the slew limit, buffers input ports that have no buffer and puts delay cells ahead of hold endpoints, then redoes the global route of the nets whose pins changed and lays every net again from the guides, since detailed routing with the old wires kept stopped at flops without pin access (run record 08). The Vt stage (`make eco-vt`, `flow/eco_vt.tcl`) then gives the SLVT twin to the drivers of nets that routing left over the slew limit; a twin keeps the outline, the pins and the wires. `make finish` reads its database. `make signoff` builds to GDS and runs the whole sign-off with the project's own checks (`make scan-shift`, `make four-state`, `make latency-note`). A stage is redone when the content of its inputs changes. `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model.
+It runs the sign-off checks of the RTL and bench with coverage and mutants (`signoff run signoff/jxl_rf.toml --only lock,design,bench,coverage,mutants`) beside the flow to global placement with the scan chains stitched, then `signoff run --early` on that database, the floorplan check (`scripts/check_floorplan.tcl`) and the fanout and SLVT checks, and prints the time of each step.
+
+The stages are `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `eco`, `eco-vt`, `finish` and `views`; each saves its database in `build/jxl_rf/STAGE/` and is redone when the content of its inputs changes. The ECO stage (`flow/eco.tcl`, settings in `flow/config_eco.tcl`) fixes the last setup, hold, slew and port-buffer misses on the routed database and lays every wire again from the guides; the Vt stage (`flow/eco_vt.tcl`) then gives SLVT twins, which keep outline, pins and wires, to drivers that routing left over the slew limit. `make views` writes the hand-off into `build/jxl_rf/views/`: GDS, LEF abstract, netlist, Liberty at SS and FF, SPEF, the resolved SDC of each mode and the scan chain description, and reads each back (`flow/views_check.tcl`).
+
+`make signoff` builds to GDS and runs the whole sign-off beside the views and the project's own checks: fanout and SLVT share, the scan shift simulation on the final database (`scripts/scan_shift.py`), the four-state simulation, the latency note, the clock figures (`make clock-figures`) and the exception breakdown (`make exception-cover`). `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model.
 
 `build/` holds every generated file and may be a link to a cache folder.
