@@ -140,7 +140,7 @@ test:
 	mkdir -p build/signoff
 	$(call timed,$(MAKE) -j2 test-rtl global-place,rtl checks beside the flow to global placement)
 	$(call timed,signoff run signoff/jxl_rf.toml --early $(GLOBAL_PLACE_DB) --out build/signoff/early,signoff early)
-	$(call timed,DB=$(GLOBAL_PLACE_DB) openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl,floorplan check)
+	$(call timed,DB=$(GLOBAL_PLACE_DB) PLACEMENT=global openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl,floorplan check)
 	$(call timed,$(MAKE) checks CHECK_DB=$(GLOBAL_PLACE_DB),fanout and Vt checks)
 
 test-rtl:
@@ -190,6 +190,7 @@ signoff-run: $(FINISH_STAMP)
 
 own-checks: $(VIEWS_STAMP)
 	$(call timed,$(MAKE) -j4 checks four-state latency-note clock-figures exception-cover,own checks)
+	openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
 	DB=$(BUILD)/final/jxl_rf_final.odb openroad -exit scripts/check_vt.tcl
 	python3 scripts/scan_shift.py --database $(BUILD)/final/jxl_rf_final.odb
 

@@ -30,8 +30,10 @@ proc check {condition text} {
     }
 }
 
-# The placed database, or the one that DB names (CI checks the globally placed one).
+# The placed database, or the one that DB names (CI checks the globally placed one, with
+# PLACEMENT=global, before the detailed placement that clears the exclusive regions).
 set placed_db [expr {[info exists ::env(DB)] ? $::env(DB) : "$build/place/${top}_place.odb"}]
+set legalized [expr {!([info exists ::env(PLACEMENT)] && $::env(PLACEMENT) eq "global")}]
 foreach file [list $build/floorplan/${top}_floorplan.odb $placed_db] {
     if {![file exists $file]} {
         puts "FAIL $file is missing"
@@ -226,7 +228,11 @@ foreach {group members} $sram_groups {
     check {$expected > 0 && $expected == [dict size $members] && $missing == 0} \
         "$expected capture and write-word registers of $group in its group ($missing missing)"
     check {$strays == 0} "registers of $group placed inside its region ($strays outside)"
-    check {$outside == 0} "channel of $group holds only its registers ($outside others)"
+    if {$legalized} {
+        check {$outside == 0} "channel of $group holds only its registers ($outside others)"
+    } else {
+        puts "skip channel of $group holds only its registers ($outside others): not judged at global placement,\n     since detailed placement clears the exclusive region; make signoff judges it on the placed database"
+    }
 
     set rows 0
     foreach row [$block getRows] {

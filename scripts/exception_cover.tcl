@@ -5,14 +5,14 @@
 # a timed path leaves a reset synchronizer's flops (the reason of the shift SDC's false
 # paths to their reset pins).
 #
-#   MODE=func|shift DB=... SPEF=... openroad -exit scripts/exception_cover.tcl
+#   MODE=func|shift DB=... SPEF=... SDC=... openroad -exit scripts/exception_cover.tcl
 source [file join [file dirname [file normalize [info script]]] .. flow common.tcl]
 source $flow_dir/config_late.tcl
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "$build/final/${top}_final.odb"}]
 set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$build/views/${top}_SS.spef"}]
-set sdc [dict get [dict create func $func_sdc shift $shift_sdc] $mode]
+set sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : [dict get [dict create func $func_sdc shift $shift_sdc] $mode]}]
 foreach file [list $database $spef $sdc] {
     if {![file exists $file]} {
         puts "FAIL $file is missing"

@@ -1,8 +1,8 @@
 # The ten worst setup paths at SS or hold paths at FF of the functional mode on the final
-# database, one corner a session: start and end unit, logic depth, wire length and whether an
-# SRAM is on the path. At SS it also gives the worst slack of each line buffer's read path,
-# from the SRAM to the capture registers. Figures of paths through an SRAM rest on its
-# typical-only view and are estimates.
+# database, one corner a session: start and end unit, logic depth, the half-perimeter wire
+# length of the path's nets and whether an SRAM is on the path. At SS it also gives the worst
+# slack of each line buffer's read path, from the SRAM to the capture registers. Figures of
+# paths through an SRAM rest on its typical-only view and are estimates.
 #
 #   CORNER=SS|FF DB=... SPEF=... openroad -exit scripts/worst_paths.tcl
 set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
@@ -77,9 +77,11 @@ proc describe {end} {
         }
         if {$net ne "" && ![dict exists $nets [get_full_name $net]]} {
             dict set nets [get_full_name $net] 1
+            # The half perimeter of the net's pins: the routed length is not read here.
             set db_net [$block findNet [get_full_name $net]]
-            if {$db_net ne "NULL" && [$db_net getWire] ne "NULL"} {
-                incr length [[$db_net getWire] getLength]
+            if {$db_net ne "NULL"} {
+                set box [$db_net getTermBBox]
+                incr length [expr {[$box dx] + [$box dy]}]
             }
         }
     }
@@ -88,7 +90,7 @@ proc describe {end} {
     set start_unit [unit_of [regsub {/[^/]*$} $start ""]]
     set end_unit [unit_of [regsub {/[^/]*$} $finish ""]]
     # The launching register's clock-to-output is the first output on the path.
-    return [format "%8.1f ps  depth %2d  wire %7.1f um  SRAM %-3s  %s (%s) -> %s (%s)" \
+    return [format "%8.1f ps  depth %2d  HPWL %7.1f um  SRAM %-3s  %s (%s) -> %s (%s)" \
         [get_property $end slack] [expr {$depth - 1}] [expr {$length / double($units_per_um)}] $sram \
         $start $start_unit $finish $end_unit]
 }
