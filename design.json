@@ -49,7 +49,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=sigma16",
-      "+test=phases", "+test=edges", "+test=edges +pace=random"
+      "+test=phases"
     ]
   },
   "spec": "doc/plan.rst",

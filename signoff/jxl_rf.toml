@@ -28,6 +28,16 @@ name = ["rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 
+# DIRECTED BENCH RUNS
+# The main bench's case edges: strips of 8 and 9 rows back to back and strips closed at
+# column 0 and mid-row, paced and with random gaps. They aim at the input's bank logic and
+# the windows' boundary flags, and run beside the twelve runs of design.json.
+[[extra_bench]]
+top = "jxl_rf_tb"
+files = ["tb/jxl_rf_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=edges", "+test=edges +pace=random"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
