@@ -8,7 +8,7 @@ Placed cells of the final database of run 09 (commit 67ee020) by unit, routing l
 
 ## Status
 
-The design is not signed off. The last full sign-off (run 09, final database of commit 67ee020) ended SIGNOFF OPEN with only the mutants open. The closure commit c482a7c, which fixes the outline and changes the shift-mode SDC, has not yet been built from an empty folder in one `make signoff`. Figures that rest on the SRAM's typical-only model are estimates.
+The design is not signed off. The last full sign-off (run 09, final database of commit 67ee020) ended SIGNOFF OPEN with only the mutants open. The closure commit c482a7c fixes the outline at the figures of that database and times the resets as the tester's inputs in shift mode; its timing checks pass on that database (run record 10). It has not yet been built from an empty folder in one `make signoff`: a clean build of it was stopped after placement. Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -31,13 +31,15 @@ Closed:
 - The outline is fixed, and the floorplan check holds it to the frozen figures and the die-area goal.
 - The hand-off views are built by `make views` and read back by the tool that uses each.
 - In shift mode both resets are timed as the tester's inputs, with setup and hold.
+- The exceptions are broken down by mode, and no register D pin, SRAM pin or output port is timed only under one (run record 10).
+- The clock insertion delay and skew are measured and in the integration notes.
 
 Open, each with its figure in `signoff/pending` or in run record 10:
 
 - Mutants: 25 of 30 caught against a bar of 26.
-- One clean `make signoff` of the closure commit, and release 1.0 with `signoff run --release`, have not been run. The flow routes the block in detail twice, and the whole build takes about six hours at 8 threads.
-- The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO).
-- CI runs the flow to global placement; its time is recorded in run record 10 and is above the aim of 20 minutes.
+- One clean `make signoff` of the closure commit, and release 1.0 with `signoff run --release`, have not been run, so release 1.0 is not made. The flow routes the block in detail twice, and the whole build takes about six hours at 8 threads.
+- The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO). A metal-only change after release would not keep the frozen wires.
+- CI runs the flow to global placement, and its timing-driven global placement alone takes about 33 minutes, so CI stays above the aim of 20 minutes (run record 10).
 
 ## Documents
 
@@ -61,10 +63,10 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the sign-off checks of the RTL and bench with coverage and mutants (`signoff run signoff/jxl_rf.toml --only lock,design,bench,coverage,mutants`) beside the flow to global placement with the scan chains stitched, then `signoff run --early` on that database, the floorplan check (`scripts/check_floorplan.tcl`) and the fanout and SLVT checks, and prints the time of each step.
+It runs the sign-off checks of the RTL and bench with coverage and mutants (`signoff run signoff/jxl_rf.toml --only lock,design,bench,coverage,mutants`) beside the flow to global placement with the scan chains stitched, then `signoff run --early` on that database, the floorplan check (`scripts/check_floorplan.tcl`, which at global placement leaves out only the check that the SRAM channels hold no other cells, since detailed placement clears them) and the fanout and SLVT checks, and prints the time of each step.
 
 The stages are `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `eco`, `eco-vt`, `finish` and `views`; each saves its database in `build/jxl_rf/STAGE/` and is redone when the content of its inputs changes. The ECO stage (`flow/eco.tcl`, settings in `flow/config_eco.tcl`) fixes the last setup, hold, slew and port-buffer misses on the routed database and lays every wire again from the guides; the Vt stage (`flow/eco_vt.tcl`) then gives SLVT twins, which keep outline, pins and wires, to drivers that routing left over the slew limit. `make views` writes the hand-off into `build/jxl_rf/views/`: GDS, LEF abstract, netlist, Liberty at SS and FF, SPEF, the resolved SDC of each mode and the scan chain description, and reads each back (`flow/views_check.tcl`).
 
-`make signoff` builds to GDS and runs the whole sign-off beside the views and the project's own checks: fanout and SLVT share, the scan shift simulation on the final database (`scripts/scan_shift.py`), the four-state simulation, the latency note, the clock figures (`make clock-figures`) and the exception breakdown (`make exception-cover`). `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model.
+`make signoff` builds to GDS and runs the whole sign-off beside the views and the project's own checks: the floorplan check on the placed database, fanout and SLVT share, the scan shift simulation on the final database (`scripts/scan_shift.py`), the four-state simulation, the latency note, the clock figures (`make clock-figures`) and the exception breakdown (`make exception-cover`). `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model.
 
 `build/` holds every generated file and may be a link to a cache folder.
