@@ -6,7 +6,7 @@ Commits c482a7c to f8ffae9 and the commit of this record. The runs below were ma
 Clean build of commit c482a7c
 -----------------------------
 
-``make signoff THREADS=8`` in a fresh clone with an empty build folder, started at 12:57 and stopped by a script once the placement stage had finished. Other runs of this record shared the machine with it, so the times are upper bounds.
+``make signoff THREADS=8`` in a fresh clone with an empty build folder, started at 12:57 and stopped by a script once the placement stage had finished. ``make cts`` and ``make route`` were then run in the same clone; their stage keys are those of the stopped build, so they continue it. Other runs of this record shared the machine with it, so the times are upper bounds.
 
 ============= ========= =============================================================
 Stage         Time (s)  Result
@@ -16,9 +16,10 @@ floorplan     40        outline fixed at 254.718 x 159.840 um, die 259.038 x 164
 pdn           146
 global_place  1,954     timing-driven global placement and scan stitching, 8 chains
 place         255       repair and legalization: WNS -3.5 ps, TNS -10.4 ps at SS
+cts           2,415     setup WNS +0.1 ps at SS, hold WNS +23.2 ps at SS and +20.0 ps at FF
 ============= ========= =============================================================
 
-The placed design of run 09's build (the placement stage before the split) read WNS -1.3 ps at the same point; the clock tree and the ECO have closed such misses in every run so far, but that was not run here. On this build's databases:
+The placed design of run 09's build (the placement stage before the split) read WNS -1.3 ps at the same point, and -1.0 ps after its clock tree, against +0.1 ps here. On this build's databases:
 
 - ``signoff run --early`` on the global-placement database: lock, placement, exceptions, constrained and sdc pass.
 - ``scripts/check_floorplan.tcl`` on the global-placement database failed on the first try, on the two SRAM channels, which held 193 and more other cells: global placement does not yet keep cells out of an exclusive region, detailed placement does. With ``PLACEMENT=global`` that item is printed as not judged, with the reason; the check then passes. On the placed database the whole check passes, 93 items.
@@ -103,6 +104,11 @@ Hold at FF:
 
 The hold paths carry delay cells, which the depth counts. The SI endpoints are scan paths between neighbouring flops of a chain, timed in the functional mode too.
 
+Latency note
+------------
+
+``make latency-note`` on commit a235ef0 wrote ``doc/latency.rst`` again, identical to the committed note: 14 cycles of slack at every width.
+
 Hand-off views
 --------------
 
@@ -139,6 +145,16 @@ fanout and Vt checks                                        6
 =========================================================== ========
 
 The timing-driven global placement takes three quarters of CI, with its two repair passes at 8 threads. CI stops before the repair and legalization of ``make place`` (255 s in the clean build), which saves little. The first rehearsal, on commit 0bbb732, failed at the design check: the two runs of the case ``edges`` made 14 bench runs, and design.json allows 12. They moved to ``[[extra_bench]]``.
+
+Sign-off
+--------
+
+``signoff run signoff/jxl_rf.toml -j 8 --record`` on commit a235ef0 and the final database of run 09 took 1,959 s, beside the clean build's routing stage::
+
+    figures: bench_latency_slack_cycles=14 bench_mpixel_per_s=265.15 synth_cells=1.0953e+05 die_area_um2=42524 core_area_um2=40714 cell_area_um2=15458 wire_length_um=6.1426e+05 power_mw=80.038 period_ns=0.943 setup_slack_ns=0.010422 hold_slack_ns=0.00655 timed_endpoints=58538 exceptions=19 excepted_endpoints=23685 max_delays_ns=10.943
+    SIGNOFF OPEN jxl_rf (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The die-area goal passes at 42,523.7 um2 (at most 42,524). Not applicable: antenna (the kit has no antenna rules), frozen, rebuilt, levels and faults (nothing of theirs is listed), and record, since ``--record`` wrote the 15 figures to ``runs/signoff.csv`` instead of comparing them. The file changes in three figures: 19 exceptions, 23,685 excepted endpoints and 58,538 timed endpoints, against 20, 27,316 and 58,542. These are the figures of this database; the clean build of the closure commit will have to be compared with them.
 
 ECO routing
 -----------

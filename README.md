@@ -8,7 +8,7 @@ Placed cells of the final database of run 09 (commit 67ee020) by unit, routing l
 
 ## Status
 
-The design is not signed off. The last full sign-off (run 09, final database of commit 67ee020) ended SIGNOFF OPEN with only the mutants open. The closure commit c482a7c fixes the outline at the figures of that database and times the resets as the tester's inputs in shift mode; its timing checks pass on that database (run record 10). It has not yet been built from an empty folder in one `make signoff`: a clean build of it was stopped after placement. Figures that rest on the SRAM's typical-only model are estimates.
+The design is not signed off. The last full sign-off (run 09, final database of commit 67ee020) ended SIGNOFF OPEN with only the mutants open. The closure commit c482a7c fixes the outline at the figures of that database and times the resets as the tester's inputs in shift mode; on that database its sign-off also ends SIGNOFF OPEN with only the mutants open, and the die-area goal passes (run record 10). It has not yet been built from an empty folder in one `make signoff`: a clean build of it was stopped after placement. Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
