@@ -43,7 +43,7 @@ ECO_VT_STAMP := $(BUILD)/eco_vt/.stamp.$(ECO_VT_KEY)
 FINISH_STAMP := $(BUILD)/final/.stamp.$(FINISH_KEY)
 VIEWS_STAMP := $(BUILD)/views/.stamp.$(VIEWS_KEY)
 
-.PHONY: clock-figures exception-cover signoff-run own-checks synth floorplan pdn global-place place cts route eco eco-vt finish views signoff test test-rtl checks scan-shift four-state latency-note vectors
+.PHONY: clock-figures worst-paths exception-cover signoff-run own-checks synth floorplan pdn global-place place cts route eco eco-vt finish views signoff test test-rtl checks scan-shift four-state latency-note vectors
 
 # A command whose time in seconds is printed after it, for the logs of CI and of make signoff.
 timed = @start=$$(date +%s); $(1); status=$$?; echo "time: $(2) $$(( $$(date +%s) - start )) s"; exit $$status
@@ -171,6 +171,14 @@ clock-figures: $(VIEWS_STAMP)
 	    grep -v '^\[INFO' $(BUILD)/views/jxl_rf_clock_$$corner.rpt; \
 	done
 
+# The ten worst setup paths at SS and hold paths at FF, and the line-buffer read paths.
+worst-paths: $(VIEWS_STAMP)
+	for corner in SS FF; do \
+	    CORNER=$$corner openroad -exit -threads $(THREADS) scripts/worst_paths.tcl \
+	        > $(BUILD)/views/jxl_rf_worst_$$corner.rpt || { cat $(BUILD)/views/jxl_rf_worst_$$corner.rpt; exit 1; }; \
+	    grep -v '^\[INFO' $(BUILD)/views/jxl_rf_worst_$$corner.rpt; \
+	done
+
 # What each exception of each sign-off mode covers, on the final database.
 exception-cover: $(VIEWS_STAMP)
 	for mode in func shift; do \
@@ -189,7 +197,7 @@ signoff-run: $(FINISH_STAMP)
 	$(call timed,signoff run signoff/jxl_rf.toml -j $(THREADS) --out build/signoff/jxl_rf,signoff run)
 
 own-checks: $(VIEWS_STAMP)
-	$(call timed,$(MAKE) -j4 checks four-state latency-note clock-figures exception-cover,own checks)
+	$(call timed,$(MAKE) -j4 checks four-state latency-note clock-figures worst-paths exception-cover,own checks)
 	openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
 	DB=$(BUILD)/final/jxl_rf_final.odb openroad -exit scripts/check_vt.tcl
 	python3 scripts/scan_shift.py --database $(BUILD)/final/jxl_rf_final.odb
