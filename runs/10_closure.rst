@@ -1,7 +1,7 @@
 Closure work: fixed outline, shift-mode resets, views, exceptions, paths and mutants
 ====================================================================================
 
-Commits c482a7c to f8ffae9 and the commit of this record. The runs below were made on the final database of run 09 (commit 67ee020), whose netlist, placement and routing the closure commit keeps, and on a clean build of commit c482a7c that was stopped after placement. No clean ``make signoff`` of the closure commit was run: the flow takes about six hours at 8 threads, and it was started 1 hour 43 minutes into the session, too late to finish and be recorded in it.
+Commits c482a7c to f8ffae9 and the commit of this record. The runs below were made on the final database of run 09 (commit 67ee020), whose netlist, placement and routing the closure commit keeps, and on a clean build of commit c482a7c that was stopped after placement and then continued through routing, stage by stage. No clean ``make signoff`` of the closure commit was run: the flow takes about six hours at 8 threads, and it was started 1 hour 43 minutes into the session, too late to finish and be recorded in it.
 
 Clean build of commit c482a7c
 -----------------------------
@@ -17,9 +17,10 @@ pdn           146
 global_place  1,954     timing-driven global placement and scan stitching, 8 chains
 place         255       repair and legalization: WNS -3.5 ps, TNS -10.4 ps at SS
 cts           2,415     setup WNS +0.1 ps at SS, hold WNS +23.2 ps at SS and +20.0 ps at FF
+route         6,658     0 global-route overflow, 0 detailed-route violations; setup WNS +15.2 ps at SS, hold WNS -4.1 ps at SS and +4.6 ps at FF
 ============= ========= =============================================================
 
-The placed design of run 09's build (the placement stage before the split) read WNS -1.3 ps at the same point, and -1.0 ps after its clock tree, against +0.1 ps here. On this build's databases:
+The placed design of run 09's build (the placement stage before the split) read WNS -1.3 ps at the same point, -1.0 ps after its clock tree and -16.2 ps after routing, against +0.1 ps and +15.2 ps here. The routing stage here left a hold miss of 4.1 ps at SS, for the ECO stage, which was not run. The routing stage's timing comes from its own extraction and the flow SDC. On this build's databases:
 
 - ``signoff run --early`` on the global-placement database: lock, placement, exceptions, constrained and sdc pass.
 - ``scripts/check_floorplan.tcl`` on the global-placement database failed on the first try, on the two SRAM channels, which held 193 and more other cells: global placement does not yet keep cells out of an exclusive region, detailed placement does. With ``PLACEMENT=global`` that item is printed as not judged, with the reason; the check then passes. On the placed database the whole check passes, 93 items.

@@ -15,5 +15,5 @@ Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Over
 07  :doc:`07_flow_sdc_route`       sign-off     -16.2    -301.9   -2.9      0          0       24,021     d0b2fcf
 08  :doc:`08_eco`                  ECO edits    +5.2 est 0 est    +4.0 est  not run    not run not read   2f24b11
 09  :doc:`09_eco_routed`           sign-off     +10.4    0        +6.6      0          0       24,028     67ee020
-10  :doc:`10_closure`              placement    -3.5     -10.4    not run   not run    not run 23,003     c482a7c
+10  :doc:`10_closure`              route        +15.2    0        -4.1      0          0       not read   c482a7c
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======

@@ -8,12 +8,12 @@ Placed cells of the final database of run 09 (commit 67ee020) by unit, routing l
 
 ## Status
 
-The design is not signed off. The last full sign-off (run 09, final database of commit 67ee020) ended SIGNOFF OPEN with only the mutants open. The closure commit c482a7c fixes the outline at the figures of that database and times the resets as the tester's inputs in shift mode; on that database its sign-off also ends SIGNOFF OPEN with only the mutants open, and the die-area goal passes (run record 10). It has not yet been built from an empty folder in one `make signoff`: a clean build of it was stopped after placement. Figures that rest on the SRAM's typical-only model are estimates.
+The design is not signed off. The last full sign-off (run 09, final database of commit 67ee020) ended SIGNOFF OPEN with only the mutants open. The closure commit c482a7c fixes the outline at the figures of that database and times the resets as the tester's inputs in shift mode; on that database its sign-off also ends SIGNOFF OPEN with only the mutants open, and the die-area goal passes (run record 10). It has not yet been built from an empty folder in one `make signoff`: a clean build of it ran stage by stage through routing (0 overflow, 0 violations, setup +15.2 ps, hold -4.1 ps at SS before the ECO). Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | +10.4 ps, no endpoint misses | [09](runs/09_eco_routed.rst), 67ee020 |
-| Hold at SS and FF | WNS >= 0 | +6.6 ps at FF, the worst mode and corner | [09](runs/09_eco_routed.rst), 67ee020 |
+| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | +10.4 ps, no endpoint misses | [10](runs/10_closure.rst), a235ef0 on the database of 67ee020 |
+| Hold at SS and FF | WNS >= 0 | +6.6 ps at FF, the worst mode and corner, with the resets timed in shift mode | [10](runs/10_closure.rst), a235ef0 on the database of 67ee020 |
 | Throughput | 265 Mpixel/s | 265.15 Mpixel/s (bench `workload`) | bench, 1c15cf0 |
 | Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width | [latency note](doc/latency.rst), 31b228f |
 | Placed cells | about 50,000; corrected by trial synthesis to about 106,000 synthesized at N = 3 (plan, Planned size) | 106,475 synthesized; 116,287 at placement; 127,949 in the final database besides fill | [01](runs/01_trial_synthesis.rst), [09](runs/09_eco_routed.rst) |
@@ -22,8 +22,8 @@ The design is not signed off. The last full sign-off (run 09, final database of 
 | Window and sigma fanout | at most 24 loads | at most 7 (synthesized netlist) | [02](runs/02_placement.rst), 957067b |
 | Scan | 8 chains, clocks not mixed | 8 chains, 11,450 flops; shift simulation on the final database passes on every chain | [09](runs/09_eco_routed.rst), 67ee020 |
 | Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow; 0 detailed-route violations after the ECO, M2 to M7 | [09](runs/09_eco_routed.rst), 67ee020 |
-| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 98.4% branches; 25 of 30 (open) and 20 of 20 | [09](runs/09_eco_routed.rst), 67ee020 |
-| DRC, LVS, IR drop, power | specification limits | pass; power 80.0 mW | [09](runs/09_eco_routed.rst), 67ee020 |
+| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.2% branches; 25 of 30 (open) and 20 of 20 | [10](runs/10_closure.rst), a235ef0 |
+| DRC, LVS, IR drop, power | specification limits | pass; IR drop 1.17%, power 80.0 mW | [10](runs/10_closure.rst), a235ef0 on the database of 67ee020 |
 
 Closed:
 
