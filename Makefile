@@ -4,6 +4,8 @@ NEIGHBORS_PER_CYCLE ?= 3
 FLOW_HOME ?= /opt/orfs/flow
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 TEST_JOBS ?= 6
+# Extra flags of the sign-off run, for example --record or --release.
+SIGNOFF_ARGS ?=
 export BUILD THREADS NEIGHBORS_PER_CYCLE FLOW_HOME
 
 # STAGE KEYS
@@ -194,7 +196,7 @@ signoff: $(FINISH_STAMP)
 
 signoff-run: $(FINISH_STAMP)
 	mkdir -p build/signoff
-	$(call timed,signoff run signoff/jxl_rf.toml -j $(THREADS) --out build/signoff/jxl_rf,signoff run)
+	$(call timed,signoff run signoff/jxl_rf.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/jxl_rf,signoff run)
 
 own-checks: $(VIEWS_STAMP)
 	$(call timed,$(MAKE) -j4 checks four-state latency-note clock-figures worst-paths exception-cover,own checks)

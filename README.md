@@ -67,6 +67,6 @@ It runs the sign-off checks of the RTL and bench with coverage and mutants (`sig
 
 The stages are `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `eco`, `eco-vt`, `finish` and `views`; each saves its database in `build/jxl_rf/STAGE/` and is redone when the content of its inputs changes. The ECO stage (`flow/eco.tcl`, settings in `flow/config_eco.tcl`) fixes the last setup, hold, slew and port-buffer misses on the routed database and lays every wire again from the guides; the Vt stage (`flow/eco_vt.tcl`) then gives SLVT twins, which keep outline, pins and wires, to drivers that routing left over the slew limit. `make views` writes the hand-off into `build/jxl_rf/views/`: GDS, LEF abstract, netlist, Liberty at SS and FF, SPEF, the resolved SDC of each mode and the scan chain description, and reads each back (`flow/views_check.tcl`).
 
-`make signoff` builds to GDS and runs the whole sign-off beside the views and the project's own checks: the floorplan check on the placed database, fanout and SLVT share, the scan shift simulation on the final database (`scripts/scan_shift.py`), the four-state simulation, the latency note, the clock figures (`make clock-figures`), the worst paths (`make worst-paths`) and the exception breakdown (`make exception-cover`). `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model.
+`make signoff` builds to GDS and runs the whole sign-off beside the views and the project's own checks: the floorplan check on the placed database, fanout and SLVT share, the scan shift simulation on the final database (`scripts/scan_shift.py`), the four-state simulation, the latency note, the clock figures (`make clock-figures`), the worst paths (`make worst-paths`) and the exception breakdown (`make exception-cover`). `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 `build/` holds every generated file and may be a link to a cache folder.
