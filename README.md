@@ -8,7 +8,7 @@ Placed cells of the final database of run 09 (commit 67ee020) by unit, routing l
 
 ## Status
 
-The design is not signed off. The last full sign-off (run 09, final database of commit 67ee020) ended SIGNOFF OPEN with only the mutants open. The closure commit c482a7c fixes the outline at the figures of that database and times the resets as the tester's inputs in shift mode; on that database its sign-off also ends SIGNOFF OPEN with only the mutants open, and the die-area goal passes (run record 10). It has not yet been built from an empty folder in one `make signoff`: a clean build of it ran stage by stage through routing (0 overflow, 0 violations, setup +15.2 ps, hold -4.1 ps at SS before the ECO). Figures that rest on the SRAM's typical-only model are estimates.
+The design is not signed off. The last full sign-off (run 09, final database of commit 67ee020) ended SIGNOFF OPEN with only the mutants open. The closure commit c482a7c fixes the outline at the figures of that database and times the resets as the tester's inputs in shift mode; on that database its sign-off also ends SIGNOFF OPEN with only the mutants open, and the die-area goal passes (run record 10). One clean `make signoff` of it (commit e49d78e, run record 11) built every stage from an empty folder and failed sign-off's slew check at FF: 18 loads of one 111-load net reach 328.9 ps against 320 ps, because the ECO routes every net again after judging slew on the old wires. Setup (+14.1 ps at SS) and hold (+7.6 ps at FF) are met on that database by the flow's own extraction. Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -37,7 +37,8 @@ Closed:
 Open, each with its figure in `signoff/pending` or in run record 10:
 
 - Mutants: 25 of 30 caught against a bar of 26.
-- One clean `make signoff` of the closure commit, and release 1.0 with `signoff run --release`, have not been run, so release 1.0 is not made. The flow routes the block in detail twice, and the whole build takes about six hours at 8 threads.
+- Slew at FF on the clean build: 18 pins at up to 328.9 ps against 320 ps, on one net that the ECO's second routing lengthened (run record 11). The fix goes into the ECO stage, followed by a run from that stage.
+- Release 1.0 is not made, since the clean build does not pass. `signoff run --release` on run 09's database failed only on the mutants, whose bar is 85% at a release (83.3%). The flow routes the block in detail twice, and the whole build takes about six hours at 8 threads.
 - The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO). A metal-only change after release would not keep the frozen wires.
 - CI runs the flow to global placement, and its timing-driven global placement alone takes about 33 minutes, so CI stays above the aim of 20 minutes (run record 10).
 
