@@ -49,4 +49,4 @@ From the same ``make signoff``, on its final database:
 Sign-off
 --------
 
-The sign-off run was still running when this record was first written. Of its checks, 23 had passed by then (among them slack, corners, lvs, crossings, equiv, bench, coverage, power and gatesim), and only electrical had failed, on the slew miss above. That miss is not listed in ``signoff/pending`` at the time of the run, so this run cannot end better than SIGNOFF FAIL. Its last lines, the mutants, DRC, IR drop and the renewed record, follow in the next revision of this record.
+The sign-off run was still running when this record was first written. Of its checks, 21 had passed by then (among them slack, corners, lvs, crossings, equiv, bench, coverage, power and gatesim), and only electrical had failed, on the slew miss above. That miss is not listed in ``signoff/pending`` at the time of the run, so this run cannot end better than SIGNOFF FAIL. Its last lines, the mutants, DRC, IR drop and the renewed record, follow in the next revision of this record.
