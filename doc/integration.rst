@@ -3,7 +3,7 @@ jxl_rf integration notes
 
 ``jxl_rf`` is one flat hard macro of 259.038 x 164.160 um. It abuts the inverse transform on its west edge and faces color conversion across a routing channel on its east edge. The APB port, scan, test and reset pins and both clocks are on the south edge. ``make views`` writes the hand-off into ``build/jxl_rf/views/``: GDS, LEF abstract, netlist, Liberty models at SS and FF, SPEF, the SDC of each mode (``jxl_rf_func.sdc``, ``jxl_rf_shift.sdc``) and the scan chain description, each read back once by the tool that uses it. The SDC files are written by OpenSTA's ``write_sdc`` and source no file.
 
-Unless a run is named, the measured figures below come from the final database of run 09 (commit 67ee020), whose outline, pins and clock tree the closure commit keeps. Figures that rest on the SRAM's typical-only model are estimates: every timing figure of a path through an SRAM, and the SRAM clock pins' arrival.
+Unless a run is named, the measured figures below come from the final database of run 09 (commit 67ee020), which passed sign-off apart from the mutants. The clock figures come from the clean build of run 11 (commit e49d78e), which keeps run 09's outline and pins but has its own clock tree, and which still misses the slew limit on one net. Figures that rest on the SRAM's typical-only model are estimates: every timing figure of a path through an SRAM, and the SRAM clock pins' arrival.
 
 Pins
 ----
@@ -48,23 +48,23 @@ Supplies and IR drop
 Clocks
 ------
 
-``clk`` runs at 943 ps and ``apb_pclk`` at 10 ns; the two are asynchronous. The insertion delay below runs from the clock port to each register's clock pin, with the parasitics extracted from the layout and no derate (``scripts/clock_figures.tcl``, one corner a session, on the final database of run 09). The Liberty models carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``.
+``clk`` runs at 943 ps and ``apb_pclk`` at 10 ns; the two are asynchronous. The insertion delay below runs from the clock port to each register's clock pin, with the parasitics extracted from the layout and no derate (``scripts/clock_figures.tcl``, one corner a session, on the final database of the clean build of run 11). The Liberty models carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``.
 
 ============================================== ====== ====== ======== ========= ======== =========
 Registers                                      Corner Pins   Min (ps) Mean (ps) Max (ps) Skew (ps)
 ============================================== ====== ====== ======== ========= ======== =========
-``clk``, all                                   SS     11,039 266.0    295.5     410.2    144.2
-``clk``, all                                   FF     11,039 154.7    180.9     283.1    128.4
-``clk``, west port registers (``pix_in_*``)    SS     179    278.9    296.0     313.9    34.9
-``clk``, west port registers (``pix_in_*``)    FF     179    165.4    177.2     192.0    26.6
-``clk``, east port registers (``pix_out_*``)   SS     153    278.9    287.2     295.0    16.0
-``clk``, east port registers (``pix_out_*``)   FF     153    165.4    176.4     179.8    14.4
-``apb_pclk``, all                              SS     415    110.8    114.1     118.9    8.1
-``apb_pclk``, all                              FF     415    63.3     66.7      71.5     8.2
-``apb_pclk``, south port registers (``apb_*``) SS     406    110.8    114.1     118.9    8.1
-``apb_pclk``, south port registers (``apb_*``) FF     406    63.3     66.7      71.5     8.2
-``clk``, the six SRAM clock pins (estimate)    SS     6      246.6    265.9     294.8    48.2
-``clk``, the six SRAM clock pins (estimate)    FF     6      154.2    168.4     198.5    44.2
+``clk``, all                                   SS     11,039 264.9    291.9     367.8    102.9
+``clk``, all                                   FF     11,039 154.6    176.8     246.3    91.6
+``clk``, west port registers (``pix_in_*``)    SS     179    282.1    294.3     315.6    33.5
+``clk``, west port registers (``pix_in_*``)    FF     179    166.4    178.1     195.6    29.2
+``clk``, east port registers (``pix_out_*``)   SS     153    285.3    288.3     296.4    11.1
+``clk``, east port registers (``pix_out_*``)   FF     153    175.0    177.5     180.2    5.2
+``apb_pclk``, all                              SS     415    111.2    114.8     120.5    9.2
+``apb_pclk``, all                              FF     415    63.9     67.1      71.9     8.0
+``apb_pclk``, south port registers (``apb_*``) SS     406    111.2    114.8     120.5    9.2
+``apb_pclk``, south port registers (``apb_*``) FF     406    63.9     67.1      71.9     8.0
+``clk``, the six SRAM clock pins (estimate)    SS     6      236.8    251.3     272.2    35.4
+``clk``, the six SRAM clock pins (estimate)    FF     6      151.3    156.5     167.9    16.6
 ============================================== ====== ====== ======== ========= ======== =========
 
 The SRAMs are clocked ahead of their registers by plan, to give the macro's input hold and its read path the same time (the plan's 50 ps lead at SS, about half at FF). Their offsets from the mean of the ``clk`` registers are:
@@ -72,15 +72,15 @@ The SRAMs are clocked ahead of their registers by plan, to give the macro's inpu
 ======================================== =============== ============== =============== ==============
 SRAM                                     SS arrival (ps) SS offset (ps) FF arrival (ps) FF offset (ps)
 ======================================== =============== ============== =============== ==============
-Gaborish, ``u_gaborish_lines.u_sram0``   253.5           -42.0          159.2           -21.7
-pass 0, ``u_pass0_lines.u_sram0``        289.9           -5.6           184.9           +4.1
-pass 0, ``u_pass0_lines.g_pair.u_sram1`` 294.8           -0.7           198.5           +17.6
-pass 1, ``u_pass1_lines.u_sram0``        246.6           -48.9          156.8           -24.1
-pass 1, ``u_pass1_lines.g_pair.u_sram1`` 258.2           -37.4          156.6           -24.2
-pass 2, ``u_pass2_lines.u_sram0``        252.2           -43.3          154.2           -26.6
+Gaborish, ``u_gaborish_lines.u_sram0``   272.2           -19.7          167.9           -8.9
+pass 0, ``u_pass0_lines.u_sram0``        247.0           -45.0          151.3           -25.5
+pass 0, ``u_pass0_lines.g_pair.u_sram1`` 236.8           -55.1          151.7           -25.1
+pass 1, ``u_pass1_lines.u_sram0``        254.8           -37.1          162.2           -14.6
+pass 1, ``u_pass1_lines.g_pair.u_sram1`` 244.4           -47.5          151.8           -25.0
+pass 2, ``u_pass2_lines.u_sram0``        252.5           -39.4          154.2           -22.6
 ======================================== =============== ============== =============== ==============
 
-The pass 0 pair is clocked at about the registers' mean rather than the planned lead: its read path and input hold meet timing at both corners in the sign-off of run 09, but with less room than the other four SRAMs. The parent sees only the port registers' arrival above.
+Every SRAM leads its registers. The Gaborish SRAM has the smallest lead, 19.7 ps at SS, and its read path still has 641.2 ps of slack at SS (estimate). In run 09 the pass 0 pair led by only 0.7 and 5.6 ps. The parent sees only the port registers' arrival above.
 
 Resets
 ------
