@@ -44,9 +44,27 @@ From the same ``make signoff``, on its final database:
 
 - Clock figures, one corner a session: ``clk`` reaches its 11,039 registers at 264.9 to 367.8 ps at SS (mean 291.9, skew 102.9) and 154.6 to 246.3 ps at FF (mean 176.8, skew 91.6); ``apb_pclk`` its 415 at 111.2 to 120.5 ps at SS. The six SRAM clock pins lead the ``clk`` registers' mean by 19.7 to 55.1 ps at SS and 8.9 to 25.5 ps at FF (estimates). The pass 0 pair, 0.7 and 5.6 ps ahead in run 09, now leads by 45.0 and 55.1 ps, and the Gaborish SRAM by the least, 19.7 ps.
 - Worst paths: setup at SS from +14.1 ps (``u_control.stage_phase`` to the pass 0 SAD magnitude), hold at FF from +7.6 ps (pass 0 SAD to scan inputs of the Gaborish window); no SRAM on any of the twenty. Line-buffer read paths to the capture registers: 614.5 to 641.2 ps of slack at SS (estimates).
-- The exception cover and the floorplan check on the placed database passed. The scan shift simulation on the final database was still running when this record was first written.
+- The exception cover, the floorplan check on the placed database, the scan shift simulation on the final database (8 chains, 11,450 flops), the four-state simulation and the Vt check passed. The latency note was written again unchanged.
 
 Sign-off
 --------
 
-The sign-off run was still running when this record was first written. Of its checks, 21 had passed by then (among them slack, corners, lvs, crossings, equiv, bench, coverage, power and gatesim), and only electrical had failed, on the slew miss above. That miss is not listed in ``signoff/pending`` at the time of the run, so this run cannot end better than SIGNOFF FAIL. Its last lines, the mutants, DRC, IR drop and the renewed record, follow in the next revision of this record.
+The sign-off run took 2,644 s beside the views and the own checks. It wrote its figures to ``runs/signoff.csv`` (``--record``) and ended::
+
+    figures: bench_latency_slack_cycles=14 bench_mpixel_per_s=265.15 synth_cells=1.0953e+05 die_area_um2=42524 core_area_um2=40714 cell_area_um2=15393 wire_length_um=6.1132e+05 power_mw=79.903 period_ns=0.943 setup_slack_ns=0.014119 hold_slack_ns=0.00758 timed_endpoints=58538 exceptions=19 excepted_endpoints=23685 max_delays_ns=10.943
+    SIGNOFF FAIL jxl_rf (not signed off): 26 passed; failed: electrical; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Electrical failed on the slew miss above, which was not yet listed when the run started. Everything else passed except the listed mutants (25 of 30, the same five survivors). That includes setup +14.1 ps at SS, hold +7.6 ps at FF, DRC, LVS, the die-area goal at 42,524 um2, IR drop at 0.73% on VDD and 0.90% on VSS, and power at 79.9 mW. ``make signoff`` therefore stopped with an error after the own checks had ended. The own checks all passed:
+
+- the scan shift simulation: 8 chains, 11,450 flops;
+- the four-state simulation;
+- the SLVT share: 0.7% of the final cells;
+- the floorplan check;
+- the latency note: rewritten unchanged, with 14 cycles of slack.
+
+Release run
+-----------
+
+``signoff run --release`` was not run on this database, since it fails sign-off. ``--release`` together with ``--record`` is refused (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so a release run has to follow the run that renews the record.
+
+Earlier in the same session the release bars were tried on run 09's final database with commit e49d78e (``--release -j 6``, 3,298 s, sharing the machine with this build). It ended ``SIGNOFF FAIL jxl_rf (not signed off): 28 passed; failed: mutants``. At a release the mutants' bar is 85%, against the 83.3% measured (25 of 30). Release 1.0 is not made.

@@ -8,22 +8,22 @@ Placed cells of the final database of run 09 (commit 67ee020) by unit, routing l
 
 ## Status
 
-The design is not signed off. The last full sign-off (run 09, final database of commit 67ee020) ended SIGNOFF OPEN with only the mutants open. The closure commit c482a7c fixes the outline at the figures of that database and times the resets as the tester's inputs in shift mode; on that database its sign-off also ends SIGNOFF OPEN with only the mutants open, and the die-area goal passes (run record 10). One clean `make signoff` of it (commit e49d78e, run record 11) built every stage from an empty folder and failed sign-off's slew check at FF: 18 loads of one 111-load net reach 328.9 ps against 320 ps, because the ECO routes every net again after judging slew on the old wires. Setup (+14.1 ps at SS) and hold (+7.6 ps at FF) are met on that database by the flow's own extraction. Figures that rest on the SRAM's typical-only model are estimates.
+The design is not signed off. The last full sign-off (run 09, final database of commit 67ee020) ended SIGNOFF OPEN with only the mutants open. The closure commit c482a7c fixes the outline at the figures of that database and times the resets as the tester's inputs in shift mode; on that database its sign-off also ends SIGNOFF OPEN with only the mutants open, and the die-area goal passes (run record 10). One clean `make signoff` of it (commit e49d78e, run record 11) built every stage from an empty folder and failed sign-off's slew check at FF: 18 loads of one 111-load net reach 328.9 ps against 320 ps, because the ECO routes every net again after judging slew on the old wires. It ended SIGNOFF FAIL on that slew check alone, with the mutants open as listed. Setup (+14.1 ps at SS), hold (+7.6 ps at FF), DRC, LVS, IR drop, power and the project's own checks pass on it. Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | +10.4 ps, no endpoint misses | [10](runs/10_closure.rst), a235ef0 on the database of 67ee020 |
-| Hold at SS and FF | WNS >= 0 | +6.6 ps at FF, the worst mode and corner, with the resets timed in shift mode | [10](runs/10_closure.rst), a235ef0 on the database of 67ee020 |
+| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | +14.1 ps, no endpoint misses | [11](runs/11_clean_build.rst), clean build of e49d78e |
+| Hold at SS and FF | WNS >= 0 | +7.6 ps at FF, the worst mode and corner, with the resets timed in shift mode | [11](runs/11_clean_build.rst), clean build of e49d78e |
 | Throughput | 265 Mpixel/s | 265.15 Mpixel/s (bench `workload`) | bench, 1c15cf0 |
 | Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width | [latency note](doc/latency.rst), 31b228f |
 | Placed cells | about 50,000; corrected by trial synthesis to about 106,000 synthesized at N = 3 (plan, Planned size) | 106,475 synthesized; 116,287 at placement; 127,949 in the final database besides fill | [01](runs/01_trial_synthesis.rst), [09](runs/09_eco_routed.rst) |
 | Outline | rectangle about 1.6:1 at 56% utilization; die at most 42,524 um2 | core 254.718 x 159.840 um, die 259.038 x 164.160 um (42,524 um2, aspect 1.594), fixed in `flow/config.tcl` | [09](runs/09_eco_routed.rst), 67ee020 |
-| SLVT share | at most 32% of cells | 1.1% of the final cells | [09](runs/09_eco_routed.rst), 67ee020 |
+| SLVT share | at most 32% of cells | 0.7% of the final cells | [11](runs/11_clean_build.rst), e49d78e |
 | Window and sigma fanout | at most 24 loads | at most 7 (synthesized netlist) | [02](runs/02_placement.rst), 957067b |
-| Scan | 8 chains, clocks not mixed | 8 chains, 11,450 flops; shift simulation on the final database passes on every chain | [09](runs/09_eco_routed.rst), 67ee020 |
+| Scan | 8 chains, clocks not mixed | 8 chains, 11,450 flops; shift simulation on the final database passes on every chain | [11](runs/11_clean_build.rst), e49d78e |
 | Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow; 0 detailed-route violations after the ECO, M2 to M7 | [09](runs/09_eco_routed.rst), 67ee020 |
 | Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.2% branches; 25 of 30 (open) and 20 of 20 | [10](runs/10_closure.rst), a235ef0 |
-| DRC, LVS, IR drop, power | specification limits | pass; IR drop 1.17%, power 80.0 mW | [10](runs/10_closure.rst), a235ef0 on the database of 67ee020 |
+| DRC, LVS, IR drop, power | specification limits | pass; IR drop 0.90%, power 79.9 mW; slew at FF fails on 18 pins (328.9 ps against 320 ps) | [11](runs/11_clean_build.rst), clean build of e49d78e |
 
 Closed:
 
@@ -41,6 +41,10 @@ Open, each with its figure in `signoff/pending` or in run record 10:
 - Release 1.0 is not made, since the clean build does not pass. `signoff run --release` on run 09's database failed only on the mutants, whose bar is 85% at a release (83.3%). The flow routes the block in detail twice, and the whole build takes about six hours at 8 threads.
 - The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO). A metal-only change after release would not keep the frozen wires.
 - CI runs the flow to global placement, and its timing-driven global placement alone takes about 33 minutes, so CI stays above the aim of 20 minutes (run record 10).
+
+## Release 1.0
+
+Release 1.0 is not made. The clean build of commit e49d78e fails slew at FF (run record 11), so its database cannot be released. `signoff run --release` on run 09's database failed only on the mutants, 83.3% against the release bar of 85%. The release waits for the ECO fix of the slew miss and a release run on the rebuilt database. The mutants stay open as listed.
 
 ## Documents
 
