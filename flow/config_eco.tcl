@@ -30,3 +30,10 @@ set eco_neighbor_reach 0.5
 set eco_route_attempts 3
 # 1: every signal and clock net loses its wires and is laid again from the guides.
 set eco_route_from_guides 1
+
+# Slew margin for the second routing: a net with at least this many loads, whose worst load
+# is within this many percent of the slew limit at either corner, is split between its
+# driver and a copy of it. The routing stage's 237 ps on the worst load of a 111-load net
+# became 329 ps after the ECO's routing in run record 11, a rise of 29% of the limit.
+set eco_split_loads 32
+set eco_split_margin 35

@@ -56,6 +56,15 @@ proc drives_clock {inst} {
     }
     return 0
 }
+# Nets that reach a scan-enable pin keep their wires and drivers.
+proc reaches_scan_enable {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+            return 1
+        }
+    }
+    return 0
+}
 proc vt_twin {master_name flavor} {
     global db
     if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $master_name -> base]} {
@@ -110,6 +119,15 @@ proc pin_inst {pin} {
         return ""
     }
     return [$iterm getInst]
+}
+
+# The sum of one field over a list of lists.
+proc ladd_index {items index} {
+    set sum 0
+    foreach item $items {
+        incr sum [lindex $item $index]
+    }
+    return $sum
 }
 
 set masters_before {}
@@ -251,6 +269,128 @@ for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
 }
 note "Slew pins over the limit after the rounds: [llength [slew_violators]]"
 
+# SLEW MARGIN FOR THE SECOND ROUTING
+# Every net is routed again below, so a net's slew after this stage is not the slew on the
+# wires read here. A net with many loads whose worst load is within eco_split_margin
+# percent of the limit at either corner has its loads split in two along the longer side of
+# their spread: the half farther from the driver moves to a copy of the driver, placed at
+# that half's centre and fed from the driver's inputs, so that no path gains a stage. A
+# split halves both the load and the spread of wire, where a larger driver would leave the
+# wire as it is. In the clean build of run record 11 a 111-load net at 237 ps on the
+# routing stage's wires reached 329 ps after the second routing.
+
+# The worst ratio of slew to limit over the pins of a net, at either corner, read from the
+# timing report of that net. A net without rows in the report stops the stage.
+proc net_slew_ratio {sta_net} {
+    set worst 0.0
+    foreach scene {slow fast} {
+        utl::redirectStringBegin
+        report_check_types -max_slew -net $sta_net -max_count 100000 -scenes $scene
+        set text [utl::redirectStringEnd]
+        set rows 0
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin limit slew slack]} {
+                incr rows
+                if {$limit > 0 && $slew / $limit > $worst} {
+                    set worst [expr {$slew / $limit}]
+                }
+            }
+        }
+        if {$rows == 0} {
+            error "No slew rows for net [get_full_name $sta_net] at $scene:\n$text"
+        }
+    }
+    return $worst
+}
+proc split_candidates {} {
+    global block eco_split_loads eco_split_margin
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [reaches_scan_enable $net]} {
+            continue
+        }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] < $eco_split_loads || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set inst [$driver getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[is_storage $master_name] || [drives_clock $inst]} {
+            continue
+        }
+        set sta_net [get_nets -quiet [$net getName]]
+        if {$sta_net eq "" || [sta::sta_to_db_net $sta_net] ne $net} {
+            error "Net [$net getName] is not found under its name in the timing graph"
+        }
+        set worst [net_slew_ratio $sta_net]
+        if {$worst >= 1.0 - $eco_split_margin / 100.0} {
+            lappend nets [list $net $driver $loads $worst]
+        }
+    }
+    return $nets
+}
+proc iterm_xy {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set split_index 0
+set split_nets {}
+foreach candidate [split_candidates] {
+    lassign $candidate net driver loads worst
+    set inst [$driver getInst]
+    set points {}
+    foreach load $loads {
+        lappend points [concat [iterm_xy $load] [list $load]]
+    }
+    set xs [lmap p $points {lindex $p 0}]
+    set ys [lmap p $points {lindex $p 1}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set low [lrange $points 0 [expr {$half - 1}]]
+    set high [lrange $points $half end]
+    set driver_at [lindex [iterm_xy $driver] $axis]
+    set low_mean [expr {[tcl::mathfunc::double [ladd_index $low $axis]] / [llength $low]}]
+    set high_mean [expr {[tcl::mathfunc::double [ladd_index $high $axis]] / [llength $high]}]
+    set moved [expr {abs($driver_at - $low_mean) > abs($driver_at - $high_mean) ? $low : $high}]
+    set name eco_split_$split_index
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    foreach iterm [$inst getITerms] {
+        set input_net [$iterm getNet]
+        if {[$iterm isInputSignal] && $input_net ne "NULL"} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $input_net
+        }
+    }
+    set new_net [odb::dbNet_create $block eco_split_net_$split_index]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $new_net
+    set sum_x 0
+    set sum_y 0
+    foreach point $moved {
+        set load [lindex $point 2]
+        $load disconnect
+        $load connect $new_net
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    set count [llength $moved]
+    $copy setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $copy setPlacementStatus PLACED
+    lappend inserted $name
+    lappend split_nets $net $new_net
+    note [format "Net %s: %d loads, worst at %.0f%% of the slew limit; %d loads moved to %s, a copy of %s (%s)" \
+        [$net getName] [llength $loads] [expr {100 * $worst}] $count $name [$inst getName] [[$inst getMaster] getName]]
+    incr split_index
+}
+note "Nets split for the slew margin: $split_index"
+
 # PORT BUFFERS
 # Every input port other than a clock reaches its loads through one buffer. The scan
 # inputs that were stitched after the ports were buffered get theirs here.
@@ -368,13 +508,9 @@ check_placement -verbose
 # Nets on a new, resized or moved cell lose their wires and are routed again.
 set touched {}
 set changed_cells {}
-proc reaches_scan_enable {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SE"} {
-            return 1
-        }
-    }
-    return 0
+# A split net keeps its driver but loses half its loads.
+foreach net $split_nets {
+    dict set touched [$net getName] $net
 }
 proc touch_nets {inst {keep_scan_enable 0}} {
     global touched
