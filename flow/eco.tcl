@@ -302,6 +302,25 @@ proc net_slew_ratio {sta_net} {
     }
     return $worst
 }
+# The timing graph's net of a database net. A name that the timing graph reads otherwise,
+# such as one with escaped brackets, is found through a map of every net, made once.
+proc timing_net {net} {
+    global timing_nets
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net ne "" && [sta::sta_to_db_net $sta_net] eq $net} {
+        return $sta_net
+    }
+    if {![info exists timing_nets]} {
+        set timing_nets {}
+        foreach other [get_nets *] {
+            dict set timing_nets [sta::sta_to_db_net $other] $other
+        }
+    }
+    if {![dict exists $timing_nets $net]} {
+        error "Net [$net getName] is not in the timing graph"
+    }
+    return [dict get $timing_nets $net]
+}
 proc split_candidates {} {
     global block eco_split_loads eco_split_margin
     set nets {}
@@ -326,11 +345,7 @@ proc split_candidates {} {
         if {[is_storage $master_name] || [drives_clock $inst]} {
             continue
         }
-        set sta_net [get_nets -quiet [$net getName]]
-        if {$sta_net eq "" || [sta::sta_to_db_net $sta_net] ne $net} {
-            error "Net [$net getName] is not found under its name in the timing graph"
-        }
-        set worst [net_slew_ratio $sta_net]
+        set worst [net_slew_ratio [timing_net $net]]
         if {$worst >= 1.0 - $eco_split_margin / 100.0} {
             lappend nets [list $net $driver $loads $worst]
         }
