@@ -3,7 +3,7 @@ jxl_rf integration notes
 
 ``jxl_rf`` is one flat hard macro of 259.038 x 164.160 um. It abuts the inverse transform on its west edge and faces color conversion across a routing channel on its east edge. The APB port, scan, test and reset pins and both clocks are on the south edge. ``make views`` writes the hand-off into ``build/jxl_rf/views/``: GDS, LEF abstract, netlist, Liberty models at SS and FF, SPEF, the SDC of each mode (``jxl_rf_func.sdc``, ``jxl_rf_shift.sdc``) and the scan chain description, each read back once by the tool that uses it. The SDC files are written by OpenSTA's ``write_sdc`` and source no file.
 
-Unless a run is named, the measured figures below come from the final database of run 09 (commit 67ee020), which passed sign-off apart from the mutants. The clock figures come from the clean build of run 11 (commit e49d78e), which keeps run 09's outline and pins but has its own clock tree, and which still misses the slew limit on one net. Figures that rest on the SRAM's typical-only model are estimates: every timing figure of a path through an SRAM, and the SRAM clock pins' arrival.
+Unless a run is named, the measured figures below come from the final database of run 09 (commit 67ee020), which passed sign-off apart from the mutants. The clock figures come from the clean build of run 12 (commit f1fb6d1), which keeps run 09's outline and pins but has its own clock tree. Figures that rest on the SRAM's typical-only model are estimates: every timing figure of a path through an SRAM, and the SRAM clock pins' arrival.
 
 Pins
 ----
@@ -48,23 +48,23 @@ Supplies and IR drop
 Clocks
 ------
 
-``clk`` runs at 943 ps and ``apb_pclk`` at 10 ns; the two are asynchronous. The insertion delay below runs from the clock port to each register's clock pin, with the parasitics extracted from the layout and no derate (``scripts/clock_figures.tcl``, one corner a session, on the final database of the clean build of run 11). The Liberty models carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``.
+``clk`` runs at 943 ps and ``apb_pclk`` at 10 ns; the two are asynchronous. The insertion delay below runs from the clock port to each register's clock pin, with the parasitics extracted from the layout and no derate (``scripts/clock_figures.tcl``, one corner a session, on the final database of the clean build of run 12). The Liberty models carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``.
 
 ============================================== ====== ====== ======== ========= ======== =========
 Registers                                      Corner Pins   Min (ps) Mean (ps) Max (ps) Skew (ps)
 ============================================== ====== ====== ======== ========= ======== =========
-``clk``, all                                   SS     11,039 264.9    291.9     367.8    102.9
-``clk``, all                                   FF     11,039 154.6    176.8     246.3    91.6
-``clk``, west port registers (``pix_in_*``)    SS     179    282.1    294.3     315.6    33.5
-``clk``, west port registers (``pix_in_*``)    FF     179    166.4    178.1     195.6    29.2
-``clk``, east port registers (``pix_out_*``)   SS     153    285.3    288.3     296.4    11.1
-``clk``, east port registers (``pix_out_*``)   FF     153    175.0    177.5     180.2    5.2
-``apb_pclk``, all                              SS     415    111.2    114.8     120.5    9.2
-``apb_pclk``, all                              FF     415    63.9     67.1      71.9     8.0
-``apb_pclk``, south port registers (``apb_*``) SS     406    111.2    114.8     120.5    9.2
-``apb_pclk``, south port registers (``apb_*``) FF     406    63.9     67.1      71.9     8.0
-``clk``, the six SRAM clock pins (estimate)    SS     6      236.8    251.3     272.2    35.4
-``clk``, the six SRAM clock pins (estimate)    FF     6      151.3    156.5     167.9    16.6
+``clk``, all                                   SS     11,039 265.1    291.9     368.0    102.9
+``clk``, all                                   FF     11,039 154.8    176.7     246.7    91.9
+``clk``, west port registers (``pix_in_*``)    SS     179    282.4    294.4     316.6    34.2
+``clk``, west port registers (``pix_in_*``)    FF     179    166.5    178.2     195.7    29.1
+``clk``, east port registers (``pix_out_*``)   SS     153    285.5    288.6     297.0    11.4
+``clk``, east port registers (``pix_out_*``)   FF     153    175.2    177.7     180.4    5.2
+``apb_pclk``, all                              SS     415    111.0    114.9     120.2    9.2
+``apb_pclk``, all                              FF     415    63.7     67.1      71.6     7.9
+``apb_pclk``, south port registers (``apb_*``) SS     406    111.0    114.9     120.2    9.2
+``apb_pclk``, south port registers (``apb_*``) FF     406    63.7     67.1      71.6     7.9
+``clk``, the six SRAM clock pins (estimate)    SS     6      236.2    251.1     272.1    36.0
+``clk``, the six SRAM clock pins (estimate)    FF     6      150.9    156.4     168.0    17.0
 ============================================== ====== ====== ======== ========= ======== =========
 
 The SRAMs are clocked ahead of their registers by plan, to give the macro's input hold and its read path the same time (the plan's 50 ps lead at SS, about half at FF). Their offsets from the mean of the ``clk`` registers are:
@@ -72,15 +72,15 @@ The SRAMs are clocked ahead of their registers by plan, to give the macro's inpu
 ======================================== =============== ============== =============== ==============
 SRAM                                     SS arrival (ps) SS offset (ps) FF arrival (ps) FF offset (ps)
 ======================================== =============== ============== =============== ==============
-Gaborish, ``u_gaborish_lines.u_sram0``   272.2           -19.7          167.9           -8.9
-pass 0, ``u_pass0_lines.u_sram0``        247.0           -45.0          151.3           -25.5
-pass 0, ``u_pass0_lines.g_pair.u_sram1`` 236.8           -55.1          151.7           -25.1
-pass 1, ``u_pass1_lines.u_sram0``        254.8           -37.1          162.2           -14.6
-pass 1, ``u_pass1_lines.g_pair.u_sram1`` 244.4           -47.5          151.8           -25.0
-pass 2, ``u_pass2_lines.u_sram0``        252.5           -39.4          154.2           -22.6
+Gaborish, ``u_gaborish_lines.u_sram0``   272.1           -19.7          168.0           -8.7
+pass 0, ``u_pass0_lines.u_sram0``        246.5           -45.4          150.9           -25.8
+pass 0, ``u_pass0_lines.g_pair.u_sram1`` 236.2           -55.7          151.2           -25.5
+pass 1, ``u_pass1_lines.u_sram0``        254.9           -37.0          162.3           -14.4
+pass 1, ``u_pass1_lines.g_pair.u_sram1`` 244.5           -47.3          151.9           -24.8
+pass 2, ``u_pass2_lines.u_sram0``        252.6           -39.3          154.2           -22.5
 ======================================== =============== ============== =============== ==============
 
-Every SRAM leads its registers. The Gaborish SRAM has the smallest lead, 19.7 ps at SS, and its read path still has 641.2 ps of slack at SS (estimate). In run 09 the pass 0 pair led by only 0.7 and 5.6 ps. The parent sees only the port registers' arrival above.
+Every SRAM leads its registers. The Gaborish SRAM has the smallest lead, 19.7 ps at SS, and its read path still has 641.3 ps of slack at SS (estimate). In run 09 the pass 0 pair led by only 0.7 and 5.6 ps. The parent sees only the port registers' arrival above.
 
 Resets
 ------
