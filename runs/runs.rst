@@ -17,5 +17,5 @@ Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Over
 09  :doc:`09_eco_routed`           sign-off     +10.4    0        +6.6      0          0       24,028     67ee020
 10  :doc:`10_closure`              route        +15.2    0        -4.1      0          0       not read   c482a7c
 11  :doc:`11_clean_build`          sign-off     +14.1    0        +7.6      0          0       not read   e49d78e
-12  :doc:`12_clean_build_split`    ECO          +13.2    0        +8.6      0          0       not read   f1fb6d1
+12  :doc:`12_clean_build_split`    sign-off     +11.0    0        +8.6      0          0       not read   f1fb6d1
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======
