@@ -141,4 +141,9 @@ Line-buffer read paths at SS, from each SRAM to the capture registers that it fe
 Release run
 -----------
 
-``signoff run --release -j 8`` on this database, on commit fa898ce with the renewed record, had not ended when this revision of the record was written.
+``signoff run --release -j 8`` on this database, on commit fa898ce with the renewed record, ran alone on the machine from 08:10 and took about 40 minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL jxl_rf (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At a release the mutants are judged against 85%, and 83.3% was measured (25 of 30, the same five survivors); a release allows no open item. Every other check passed, the comparison with the renewed record among them. This is the verdict of release 1.0, which is therefore not signed off.

@@ -45,7 +45,13 @@ Open, each with its figure in `signoff/pending` or in its run record:
 
 ## Release 1.0
 
-Release 1.0 is not made yet. Its database is the final database of the clean build of run 12 (commit f1fb6d1), which gives the figures above. `signoff run --release` on it had not ended when this revision was written. It cannot pass while the mutants stay at 83.3% against the release bar of 85%.
+Release 1.0 is recorded but not signed off.
+
+- Release commit: f1fb6d1 for the RTL, constraints and flow. The commits after it change only documents, run records, the record of figures and the pending list.
+- Release database: the final database of the clean build of run 12, which gives the figures above (run record 12).
+- `signoff run --release -j 8` on that database, on commit fa898ce with the renewed record, took about 40 minutes and ended `SIGNOFF FAIL jxl_rf (not signed off): 28 passed; failed: mutants`. Every other check passed, the record comparison among them.
+- Open: the mutants, 83.3% (25 of 30) against the release bar of 85%. The survivors are 5, 9, 11, 19 and 21, with their causes in `signoff/pending`; run record 10 gives the attempts to catch them. The other open items above also stand.
+- `make signoff` on a clean checkout rebuilds the released design; run 12 rebuilt it in two calls on one folder.
 
 ## Documents
 
