@@ -141,7 +141,7 @@ Line-buffer read paths at SS, from each SRAM to the capture registers that it fe
 Release run
 -----------
 
-``signoff run --release -j 8`` on this database, on commit fa898ce with the renewed record, ran alone on the machine from 08:10 and took about 40 minutes::
+``signoff run --release -j 8`` on this database, on commit fa898ce with the renewed record, started at 08:10 beside the last 20 minutes of the second sign-off run and took about 40 minutes::
 
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL jxl_rf (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
