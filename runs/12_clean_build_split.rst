@@ -24,7 +24,7 @@ route         6,880    0 overflow, 0 detailed-route violations; setup +15.2 ps a
 eco           6,477    20 nets split, 22 delay cells, 2 port buffers, 4 resized, 2 to SLVT; routed again from the guides, 0 violations
 eco_vt        222      2 drivers to SLVT; 0 pins left over the slew limit
 finish        83
-views         VIEWS
+views         964      every view written and read back
 ============= ======== ===========================================================================================
 
 Placement, the clock tree and routing repeated run 11 to the tenth of a picosecond. The stage times differ from run 11's on the replaced machine.
