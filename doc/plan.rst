@@ -295,3 +295,5 @@ The ECO keeps the full second routing because routing with the old wires kept di
 The cause inside the router was not traced: the kept wires and vias around the pin were not examined, and no further run was made, since each attempt needs the machine's whole memory for up to an hour. The full second routing therefore stays. A metal-only change after release would not keep the frozen wires with this flow.
 
 Since every net is routed again, a net's slew after the ECO is not the slew that its edits were judged on. In the clean build of run record 11 the worst load of a 111-load repair-buffer net had 237 ps at FF on the routing stage's wires and 329 ps after the second routing, over the limit of 320 ps. The ECO therefore splits every net of 32 loads or more whose worst load is within 35% of the slew limit at either corner (``eco_split_loads`` and ``eco_split_margin`` in ``flow/config_eco.tcl``): the half of its loads farther from the driver, taken along the longer side of their spread, moves to a copy of the driver placed at that half's centre and fed from the same inputs. No path gains a stage, and each half has about half the load and half the spread of wire. On the placed database of run record 12, with placement parasitics, the step found nine such nets and legalization moved no cell farther than 8 um (a scratch script, not kept).
+
+The copy's input pin loads the net that feeds the driver, and the step does not judge that net's slack. In run record 12 the copy of the 111-load buffer ``place6529`` added about 4 fF to the output of an AND2x2 on the path from the ``pix_out_ready`` port into the output stage's store, and that path went from +24.0 ps at routing to +11.0 ps, the block's worst setup slack (run record 13). A split whose input net has little setup slack would need a stronger or a new driver for that net; the step does not do this yet.

@@ -8,26 +8,26 @@ Placed cells of the final database of the clean build of run 12 (commit f1fb6d1)
 
 ## Status
 
-The design is not signed off: the mutants stay open, 25 of 30 caught against a bar of 26. The closure flow was built again from an empty folder in run 12 (commit f1fb6d1, run record 12), with an ECO step that splits nets of many loads near the slew limit before the ECO's second routing. On its final database the sign-off run that renewed the record ended SIGNOFF FAIL on one item alone, the stale pending row of run 11's slew miss, since no pin is over the slew limit any more; the mutants were open as listed. A second sign-off run of the same database without that row ended SIGNOFF OPEN jxl_rf (not signed off), with only the mutants open. Setup is +11.0 ps at SS and hold +8.6 ps at FF; DRC, LVS, slew, IR drop, power, the die-area goal and the project's own checks pass. The build ran as two calls of make on one folder, not one (run record 12). Figures that rest on the SRAM's typical-only model are estimates.
+The design is not signed off: the mutants stay open, 25 of 30 caught against a bar of 26. In run 13, one call of `make signoff THREADS=8 SIGNOFF_ARGS=--record` built the block from an empty folder on commit 194aae2, whose RTL, constraints and flow are those of the release commit f1fb6d1, and ended `SIGNOFF OPEN jxl_rf (not signed off)` with only the mutants open (run record 13). Its stages repeated run 12 report for report. Setup is +11.0 ps at SS and hold +8.6 ps at FF; DRC, LVS, slew, IR drop, power, the die-area goal and the project's own checks pass. Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | +11.0 ps, no endpoint misses | [12](runs/12_clean_build_split.rst), clean build of f1fb6d1 |
-| Hold at SS and FF | WNS >= 0 | +8.6 ps at FF, the worst mode and corner, with the resets timed in shift mode | [12](runs/12_clean_build_split.rst), clean build of f1fb6d1 |
+| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | +11.0 ps, no endpoint misses | [13](runs/13_one_call_build.rst), clean build of 194aae2 |
+| Hold at SS and FF | WNS >= 0 | +8.6 ps at FF, the worst mode and corner, with the resets timed in shift mode | [13](runs/13_one_call_build.rst), clean build of 194aae2 |
 | Throughput | 265 Mpixel/s | 265.15 Mpixel/s (bench `workload`) | bench, 1c15cf0 |
 | Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width | [latency note](doc/latency.rst), 31b228f |
 | Placed cells | about 50,000; corrected by trial synthesis to about 106,000 synthesized at N = 3 (plan, Planned size) | 106,475 synthesized; 116,287 at placement; 127,949 in the final database besides fill | [01](runs/01_trial_synthesis.rst), [09](runs/09_eco_routed.rst) |
 | Outline | rectangle about 1.6:1 at 56% utilization; die at most 42,524 um2 | core 254.718 x 159.840 um, die 259.038 x 164.160 um (42,524 um2, aspect 1.594), fixed in `flow/config.tcl` | [09](runs/09_eco_routed.rst), 67ee020 |
-| SLVT share | at most 32% of cells | 0.7% of the final cells | [12](runs/12_clean_build_split.rst), f1fb6d1 |
+| SLVT share | at most 32% of cells | 0.7% of the final cells | [13](runs/13_one_call_build.rst), 194aae2 |
 | Window and sigma fanout | at most 24 loads | at most 7 (synthesized netlist) | [02](runs/02_placement.rst), 957067b |
-| Scan | 8 chains, clocks not mixed | 8 chains, 11,450 flops; shift simulation on the final database passes on every chain | [12](runs/12_clean_build_split.rst), f1fb6d1 |
-| Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow; 0 detailed-route violations after the ECO, M2 to M7 | [12](runs/12_clean_build_split.rst), f1fb6d1 |
+| Scan | 8 chains, clocks not mixed | 8 chains, 11,450 flops; shift simulation on the final database passes on every chain | [13](runs/13_one_call_build.rst), 194aae2 |
+| Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow; 0 detailed-route violations after the ECO, M2 to M7 | [13](runs/13_one_call_build.rst), 194aae2 |
 | Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.2% branches; 25 of 30 (open) and 20 of 20 | [10](runs/10_closure.rst), a235ef0 |
-| DRC, LVS, slew, IR drop, power | specification limits | pass; IR drop 0.73% on VDD and 0.90% on VSS, power 79.9 mW; no pin over the slew limit | [12](runs/12_clean_build_split.rst), clean build of f1fb6d1 |
+| DRC, LVS, slew, IR drop, power | specification limits | pass; IR drop 0.73% on VDD and 0.90% on VSS, power 79.9 mW; no pin over the slew limit | [13](runs/13_one_call_build.rst), clean build of 194aae2 |
 
 Closed:
 
-- Setup, hold, slew, port buffers, DRC, LVS, IR drop and power on the final database of the clean build of run 12.
+- Setup, hold, slew, port buffers, DRC, LVS, IR drop and power on the final database of the clean build of run 13, made by one call of `make signoff` from an empty folder.
 - The slew miss of run 11: the ECO splits every net of 32 loads or more within 35% of the slew limit before its second routing (plan, Routing and the ECO).
 - The outline is fixed, and the floorplan check holds it to the frozen figures and the die-area goal.
 - The hand-off views are built by `make views` and read back by the tool that uses each.
@@ -39,7 +39,7 @@ Open, each with its figure in `signoff/pending` or in its run record:
 
 - Mutants: 25 of 30 caught against a bar of 26, and 83.3% against 85% at a release (run record 10 lists the attempts).
 - Release 1.0 is not signed off (below).
-- The clean build of run 12 ran as `make route` on e330aab and then `make signoff` on f1fb6d1 in the same folder, because the machine had been replaced and the ECO's split step was written while the early stages ran; the stages up to routing have the same content keys in both commits. One call of `make signoff` from an empty folder takes about 6.5 hours at 8 threads.
+- The ECO's split step does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, which is the worst setup path at +11.0 ps (run record 13).
 - The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO). A metal-only change after release would not keep the frozen wires.
 - CI runs the flow to global placement, and its timing-driven global placement alone takes about 32 minutes, so CI stays above the aim of 20 minutes (run records 10 and 12).
 
@@ -51,7 +51,7 @@ Release 1.0 is recorded but not signed off.
 - Release database: the final database of the clean build of run 12, which gives the figures above (run record 12).
 - `signoff run --release -j 8` on that database, on commit fa898ce with the renewed record, took about 40 minutes and ended `SIGNOFF FAIL jxl_rf (not signed off): 28 passed; failed: mutants`. Every other check passed, the record comparison among them.
 - Open: the mutants, 83.3% (25 of 30) against the release bar of 85%. The survivors are 5, 9, 11, 19 and 21, with their causes in `signoff/pending`; run record 10 gives the attempts to catch them. The other open items above also stand.
-- `make signoff` on a clean checkout rebuilds the released design; run 12 rebuilt it in two calls on one folder.
+- `make signoff` on a clean checkout rebuilds the released design: run 13 did so in one call from an empty folder, in 5 h 20 min at 8 threads, and repeated run 12.
 
 ## Documents
 
