@@ -1,4 +1,23 @@
-BUILD ?= build/jxl_rf
+# GRADES
+# GRADE selects the speed grade of the same RTL, outline and pins: empty for the 1.06 GHz
+# grade of release 1.0 (clk 943 ps), fast for the 1.15 GHz grade (clk 870 ps). Each grade has
+# its sign-off configuration, design description and build folder. The SDCs, synthesis and
+# the project's own timing scripts take the clk period from CLK_PERIOD_PS, which make sets
+# from the grade; the functional SDC defaults to 943 ps where it is unset.
+GRADE ?=
+ifeq ($(GRADE),)
+NAME := jxl_rf
+CLK_PERIOD_PS := 943
+DESIGN := design.json
+else ifeq ($(GRADE),fast)
+NAME := jxl_rf_fast
+CLK_PERIOD_PS := 870
+DESIGN := design_fast.json
+else
+$(error GRADE is empty (1.06 GHz) or fast (1.15 GHz), not '$(GRADE)')
+endif
+CONFIG := signoff/$(NAME).toml
+BUILD ?= build/$(NAME)
 THREADS ?= 8
 NEIGHBORS_PER_CYCLE ?= 3
 FLOW_HOME ?= /opt/orfs/flow
@@ -6,7 +25,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 TEST_JOBS ?= 6
 # Extra flags of the sign-off run, for example --record or --release.
 SIGNOFF_ARGS ?=
-export BUILD THREADS NEIGHBORS_PER_CYCLE FLOW_HOME
+export BUILD THREADS NEIGHBORS_PER_CYCLE FLOW_HOME CLK_PERIOD_PS DESIGN
 
 # STAGE KEYS
 # A stage is redone when the content of its inputs or settings changes, never for a date,
@@ -14,17 +33,19 @@ export BUILD THREADS NEIGHBORS_PER_CYCLE FLOW_HOME
 # of its inputs, its settings and the key of the stage before it.
 key = $(firstword $(shell (echo '$(2)'; cat $(sort $(wildcard $(1)))) | sha256sum))
 
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC := constraints/jxl_rf_flow.sdc constraints/jxl_rf_func.sdc constraints/jxl_rf_shift.sdc
 PHYSICAL := flow/config.tcl flow/common.tcl $(SDC)
 
-# Synthesis reads the top, the include folders and the RTL files of design.json, not its bench.
-SYNTH_INPUT := $(shell python3 -c 'import json; d = json.load(open("design.json")); print(json.dumps([d["top"], d["inc"], d["files"]]))')
-SYNTH_KEY := $(call key,$(RTL) flow/synth.tcl,$(SYNTH_INPUT) N=$(NEIGHBORS_PER_CYCLE) $(FLOW_HOME) $(shell yosys -V))
+# Synthesis reads the top, the include folders and the RTL files of the design description,
+# not its bench, and maps for the grade's clk period.
+SYNTH_INPUT := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN)")); print(json.dumps([d["top"], d["inc"], d["files"]]))')
+SYNTH_KEY := $(call key,$(RTL) flow/synth.tcl,$(SYNTH_INPUT) N=$(NEIGHBORS_PER_CYCLE) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(FLOW_HOME) $(shell yosys -V))
 FLOORPLAN_KEY := $(call key,$(PHYSICAL) flow/floorplan.tcl flow/scan_replace.tcl,$(SYNTH_KEY) $(shell openroad -version))
 PDN_KEY := $(call key,$(PHYSICAL) flow/pdn.tcl,$(FLOORPLAN_KEY))
 GLOBAL_PLACE_KEY := $(call key,$(PHYSICAL) flow/global_place.tcl flow/scan_stitch.tcl,$(PDN_KEY))
 PLACE_KEY := $(call key,$(PHYSICAL) flow/place.tcl,$(GLOBAL_PLACE_KEY))
+CI_GLOBAL_PLACE_KEY := $(call key,$(PHYSICAL) flow/global_place.tcl flow/scan_stitch.tcl,ci $(PDN_KEY))
 LATE := $(PHYSICAL) flow/config_late.tcl
 CTS_KEY := $(call key,$(LATE) flow/cts.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call key,$(LATE) flow/route.tcl,$(CTS_KEY))
@@ -38,6 +59,7 @@ FLOORPLAN_STAMP := $(BUILD)/floorplan/.stamp.$(FLOORPLAN_KEY)
 PDN_STAMP := $(BUILD)/pdn/.stamp.$(PDN_KEY)
 GLOBAL_PLACE_STAMP := $(BUILD)/global_place/.stamp.$(GLOBAL_PLACE_KEY)
 PLACE_STAMP := $(BUILD)/place/.stamp.$(PLACE_KEY)
+CI_GLOBAL_PLACE_STAMP := $(BUILD)/ci_global_place/.stamp.$(CI_GLOBAL_PLACE_KEY)
 CTS_STAMP := $(BUILD)/cts/.stamp.$(CTS_KEY)
 ROUTE_STAMP := $(BUILD)/route/.stamp.$(ROUTE_KEY)
 ECO_STAMP := $(BUILD)/eco/.stamp.$(ECO_KEY)
@@ -45,7 +67,7 @@ ECO_VT_STAMP := $(BUILD)/eco_vt/.stamp.$(ECO_VT_KEY)
 FINISH_STAMP := $(BUILD)/final/.stamp.$(FINISH_KEY)
 VIEWS_STAMP := $(BUILD)/views/.stamp.$(VIEWS_KEY)
 
-.PHONY: clock-figures worst-paths exception-cover signoff-run own-checks synth floorplan pdn global-place place cts route eco eco-vt finish views signoff test test-rtl checks scan-shift four-state latency-note vectors
+.PHONY: print-clk-period grades clock-figures worst-paths exception-cover signoff-run own-checks synth floorplan pdn global-place ci-global-place place cts route eco eco-vt finish views signoff test test-rtl checks scan-shift four-state latency-note vectors
 
 # A command whose time in seconds is printed after it, for the logs of CI and of make signoff.
 timed = @start=$$(date +%s); $(1); status=$$?; echo "time: $(2) $$(( $$(date +%s) - start )) s"; exit $$status
@@ -55,6 +77,7 @@ synth: $(SYNTH_STAMP)
 floorplan: $(FLOORPLAN_STAMP)
 pdn: $(PDN_STAMP)
 global-place: $(GLOBAL_PLACE_STAMP)
+ci-global-place: $(CI_GLOBAL_PLACE_STAMP)
 place: $(PLACE_STAMP)
 cts: $(CTS_STAMP)
 route: $(ROUTE_STAMP)
@@ -85,6 +108,14 @@ $(GLOBAL_PLACE_STAMP): | $(PDN_STAMP)
 	mkdir -p $(BUILD)/global_place
 	rm -f $(BUILD)/global_place/.stamp.*
 	$(call timed,openroad -exit -threads $(THREADS) -log $(BUILD)/global_place/global_place.log flow/global_place.tcl,stage global_place)
+	touch $@
+
+# CI's global placement: the same script without its timing-driven passes, in a folder of
+# its own, so that CI ends in about 20 minutes. The build's stage above is unchanged.
+$(CI_GLOBAL_PLACE_STAMP): | $(PDN_STAMP)
+	mkdir -p $(BUILD)/ci_global_place
+	rm -f $(BUILD)/ci_global_place/.stamp.*
+	$(call timed,GLOBAL_PLACE_STAGE=ci_global_place openroad -exit -threads $(THREADS) -log $(BUILD)/ci_global_place/ci_global_place.log flow/global_place.tcl,stage ci_global_place)
 	touch $@
 
 $(PLACE_STAMP): | $(GLOBAL_PLACE_STAMP)
@@ -133,21 +164,23 @@ $(VIEWS_STAMP): | $(FINISH_STAMP)
 	touch $@
 
 # CHECKS
-# The sign-off checks of the RTL and bench run beside the flow to global placement, with the
-# chains stitched, on TEST_JOBS cores and THREADS threads. Repair and legalization stay in
-# make place. Each step prints its time in seconds, so that CI's log shows where it goes.
-GLOBAL_PLACE_DB := $(BUILD)/global_place/jxl_rf_global_place.odb
+# The sign-off checks of the RTL and bench run beside the flow to CI's global placement
+# (make ci-global-place, without the timing-driven passes), with the chains stitched, on
+# TEST_JOBS cores and THREADS threads. Repair and legalization stay in make place. Each step
+# prints its time in seconds, so that CI's log shows where it goes.
+CI_GLOBAL_PLACE_DB := $(BUILD)/ci_global_place/jxl_rf_ci_global_place.odb
 
 test:
 	mkdir -p build/signoff
-	$(call timed,$(MAKE) -j2 test-rtl global-place,rtl checks beside the flow to global placement)
-	$(call timed,signoff run signoff/jxl_rf.toml --early $(GLOBAL_PLACE_DB) --out build/signoff/early,signoff early)
-	$(call timed,DB=$(GLOBAL_PLACE_DB) PLACEMENT=global openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl,floorplan check)
-	$(call timed,$(MAKE) checks CHECK_DB=$(GLOBAL_PLACE_DB),fanout and Vt checks)
+	$(call timed,python3 scripts/check_grades.py,grade check)
+	$(call timed,$(MAKE) -j2 test-rtl ci-global-place,rtl checks beside the flow to global placement)
+	$(call timed,signoff run $(CONFIG) --early $(CI_GLOBAL_PLACE_DB) --out build/signoff/early_$(NAME),signoff early)
+	$(call timed,DB=$(CI_GLOBAL_PLACE_DB) PLACEMENT=global openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl,floorplan check)
+	$(call timed,$(MAKE) checks CHECK_DB=$(CI_GLOBAL_PLACE_DB),fanout and Vt checks)
 
 test-rtl:
 	mkdir -p build/signoff
-	$(call timed,signoff run signoff/jxl_rf.toml --only $(CI_CHECKS) -j $(TEST_JOBS) --out build/signoff/ci,rtl checks)
+	$(call timed,signoff run $(CONFIG) --only $(CI_CHECKS) -j $(TEST_JOBS) --out build/signoff/ci_$(NAME),rtl checks)
 
 # The fanout check reads the floorplan's database, and the Vt check CHECK_DB.
 CHECK_DB ?= $(BUILD)/place/jxl_rf_place.odb
@@ -196,7 +229,7 @@ signoff: $(FINISH_STAMP)
 
 signoff-run: $(FINISH_STAMP)
 	mkdir -p build/signoff
-	$(call timed,signoff run signoff/jxl_rf.toml -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/jxl_rf,signoff run)
+	$(call timed,signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(NAME),signoff run)
 
 own-checks: $(VIEWS_STAMP)
 	$(call timed,$(MAKE) -j4 checks four-state latency-note clock-figures worst-paths exception-cover,own checks)
@@ -206,3 +239,10 @@ own-checks: $(VIEWS_STAMP)
 
 vectors:
 	python3 model/gen_cases.py
+
+# The grade's clk period, for scripts/check_grades.py.
+print-clk-period:
+	@echo CLK_PERIOD_PS=$(CLK_PERIOD_PS)
+
+grades:
+	python3 scripts/check_grades.py

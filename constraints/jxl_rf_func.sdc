@@ -1,5 +1,9 @@
 # CLOCKS
-create_clock -name clk -period 943 [get_ports clk]
+# The clk period in ps is CLK_PERIOD_PS from the environment: a sign-off mode's vars, or
+# make's GRADE for the flow. Unset, it is 943, the 1.06 GHz grade; the 1.15 GHz grade sets
+# 870. Every clk-bound figure below takes it from clk_period.
+set clk_period [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 943}]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -65,7 +69,7 @@ set_output_delay {*}$apb_side -max 5000 $apb_outputs
 # Both resets assert asynchronously at their synchronizers and at the port gates of
 # pix_in_ready, pix_out_valid and apb_pready. Each is bounded to one period of its own
 # clock and has no hold check, since its release is resynchronized.
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 943
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] 10000
 set_false_path -hold -from [get_ports apb_presetn]
@@ -75,7 +79,7 @@ set_false_path -hold -from [get_ports apb_presetn]
 # stage or at the shadow registers, which load the transfer copy at least two clk edges
 # after the synchronized request. One clk period therefore bounds the copy's skew against
 # the request.
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 943
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $clk_period
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Every path from clk to pclk ends at the first stage of a synchronizer, which carries a

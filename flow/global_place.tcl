@@ -2,6 +2,14 @@ source [file join [file dirname [file normalize [info script]]] common.tcl]
 
 # The global placement stage ends where CI stops: ports buffered, cells placed globally
 # and the scan chains stitched by location. Repair and legalization follow in place.tcl.
+# CI's own placement (make ci-global-place, GLOBAL_PLACE_STAGE=ci_global_place) writes to a
+# folder of its own and leaves out the two timing-driven passes, which take most of the
+# stage's half hour. The checks that CI runs on it judge constraints, taps, the floorplan,
+# pins, chains, fanout and Vt share, not slack.
+set gp_stage [expr {[info exists ::env(GLOBAL_PLACE_STAGE)] ? $::env(GLOBAL_PLACE_STAGE) : "global_place"}]
+if {$gp_stage ni {global_place ci_global_place}} {
+    error "GLOBAL_PLACE_STAGE is global_place or ci_global_place, not $gp_stage"
+}
 open_stage pdn
 # The flow SDC leaves scan_en free, so buffer_ports and repair_design buffer it too.
 read_sdc constraints/jxl_rf_flow.sdc
@@ -14,13 +22,17 @@ buffer_ports
 # GLOBAL PLACEMENT
 # The timing-driven passes keep their repairs. They take about ten minutes each at this
 # size and leave little for setup repair afterwards.
-file mkdir $build/global_place
-global_placement -timing_driven -routability_driven -density $place_density
+file mkdir $build/$gp_stage
+if {$gp_stage eq "global_place"} {
+    global_placement -timing_driven -routability_driven -density $place_density
+} else {
+    global_placement -routability_driven -density $place_density
+}
 source $flow_dir/scan_stitch.tcl
-save_stage global_place
+save_stage $gp_stage
 
 # REPORTS
-set out $build/global_place
+set out $build/$gp_stage
 estimate_parasitics -placement
 set slow [sta::find_scene slow]
 set timing [open $out/${top}_global_place_timing.rpt w]

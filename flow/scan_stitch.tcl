@@ -5,7 +5,7 @@ set stitch_core_chains 7
 set stitch_column [expr {4 * $stitch_units}]
 set stitch_depth 4
 set stitch_build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/jxl_rf"}]
-set stitch_file $stitch_build/global_place/jxl_rf_scan_chains.txt
+set stitch_file $stitch_build/[expr {[info exists ::gp_stage] ? $::gp_stage : "global_place"}]/jxl_rf_scan_chains.txt
 set stitch_clock_names {clk clk apb_pclk pclk}
 
 # The port whose clock reaches a clock pin, through clock gates and clock buffers.

@@ -6,7 +6,8 @@ set top jxl_rf
 set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/jxl_rf"}]
 set out $build/synth
 set neighbors [expr {[info exists ::env(NEIGHBORS_PER_CYCLE)] ? $::env(NEIGHBORS_PER_CYCLE) : 3}]
-set period_ps 943
+# The clk period of the grade: CLK_PERIOD_PS from make's GRADE, 943 when unset.
+set period_ps [expr {[info exists ::env(CLK_PERIOD_PS)] ? $::env(CLK_PERIOD_PS) : 943}]
 set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 file mkdir $out $build/lib
 
@@ -53,7 +54,8 @@ foreach lib $liberty {
 read_liberty -lib -overwrite $kit/fakeram_256x128.lib
 
 # RTL
-set channel [open design.json]
+# The grade's design description (DESIGN from make), design.json when unset.
+set channel [open [expr {[info exists ::env(DESIGN)] ? $::env(DESIGN) : "design.json"}]]
 set design [json::json2dict [read $channel]]
 close $channel
 set include_args {}

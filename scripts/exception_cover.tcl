@@ -28,11 +28,11 @@ set table {
         case {0 [get_ports test_mode]} {port test_mode}
         case {0 [get_ports scan_en]} {port scan_en}
         case {0 [get_ports {scan_in[*]}]} {port scan_in*}
-        path {set_max_delay -ignore_clock_latency -from [get_ports rst_n] 943} {from_port rst_n}
+        path {set_max_delay -ignore_clock_latency -from [get_ports rst_n] $clk_period} {from_port rst_n}
         path {set_false_path -hold -from [get_ports rst_n]} {from_port rst_n}
         path {set_max_delay -ignore_clock_latency -from [get_ports apb_presetn] 10000} {from_port apb_presetn}
         path {set_false_path -hold -from [get_ports apb_presetn]} {from_port apb_presetn}
-        path {set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 943} {clocks pclk clk}
+        path {set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $clk_period} {clocks pclk clk}
         path {set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]} {clocks pclk clk}
         path {set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 10000} {clocks clk pclk}
         path {set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]} {clocks clk pclk}

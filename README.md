@@ -75,9 +75,20 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the sign-off checks of the RTL and bench with coverage and mutants (`signoff run signoff/jxl_rf.toml --only lock,design,bench,coverage,mutants`) beside the flow to global placement with the scan chains stitched, then `signoff run --early` on that database, the floorplan check (`scripts/check_floorplan.tcl`, which at global placement leaves out only the check that the SRAM channels hold no other cells, since detailed placement clears them) and the fanout and SLVT checks, and prints the time of each step.
+It first checks that the two speed grades describe the same design at their two periods (`scripts/check_grades.py`). It then runs the sign-off checks of the RTL and bench with coverage and mutants (`signoff run signoff/jxl_rf.toml --only lock,design,bench,coverage,mutants`) beside the flow to CI's own global placement with the scan chains stitched (`make ci-global-place`, in `build/jxl_rf/ci_global_place/`). That placement leaves out the two timing-driven passes of the build's stage, which take most of its half hour, since no check that CI runs judges slack. It then runs `signoff run --early` on that database, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply, the floorplan check (`scripts/check_floorplan.tcl`, which at global placement leaves out only the check that the SRAM channels hold no other cells, since detailed placement clears them) and the fanout and SLVT checks, and prints the time of each step.
 
-The stages are `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `eco`, `eco-vt`, `finish` and `views`; each saves its database in `build/jxl_rf/STAGE/` and is redone when the content of its inputs changes. The ECO stage (`flow/eco.tcl`, settings in `flow/config_eco.tcl`) fixes the last setup, hold, slew and port-buffer misses on the routed database, splits nets of many loads that lie near the slew limit, and lays every wire again from the guides; the Vt stage (`flow/eco_vt.tcl`) then gives SLVT twins, which keep outline, pins and wires, to drivers that routing left over the slew limit. `make views` writes the hand-off into `build/jxl_rf/views/`: GDS, LEF abstract, netlist, Liberty at SS and FF, SPEF, the resolved SDC of each mode and the scan chain description, and reads each back (`flow/views_check.tcl`).
+## Speed grades
+
+`GRADE` selects one of two grades of the same RTL, outline and pins:
+
+| `GRADE` | Grade | `clk` | Sign-off configuration | Design description | Build folder |
+|---|---|---|---|---|---|
+| empty | 1.06 GHz, release 1.0 | 943 ps | `signoff/jxl_rf.toml` | `design.json` | `build/jxl_rf/` |
+| `fast` | 1.15 GHz | 870 ps | `signoff/jxl_rf_fast.toml` | `design_fast.json` | `build/jxl_rf_fast/` |
+
+Both configurations include `signoff/jxl_rf_common.toml`. The SDCs, synthesis and the project's own timing scripts take the `clk` period from `CLK_PERIOD_PS`, which make exports from the grade and the fast grade's functional mode sets in its `vars`; where it is unset, the functional SDC takes 943 ps. For example, `make signoff GRADE=fast` builds and signs the fast grade.
+
+The stages are `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `eco`, `eco-vt`, `finish` and `views`; each saves its database in `build/NAME/STAGE/` (NAME is `jxl_rf` or `jxl_rf_fast`) and is redone when the content of its inputs changes. The ECO stage (`flow/eco.tcl`, settings in `flow/config_eco.tcl`) fixes the last setup, hold, slew and port-buffer misses on the routed database, splits nets of many loads that lie near the slew limit, and lays every wire again from the guides; the Vt stage (`flow/eco_vt.tcl`) then gives SLVT twins, which keep outline, pins and wires, to drivers that routing left over the slew limit. `make views` writes the hand-off into `build/NAME/views/`: GDS, LEF abstract, netlist, Liberty at SS and FF, SPEF, the resolved SDC of each mode and the scan chain description, and reads each back (`flow/views_check.tcl`).
 
 `make signoff` builds to GDS and runs the whole sign-off beside the views and the project's own checks: the floorplan check on the placed database, fanout and SLVT share, the scan shift simulation on the final database (`scripts/scan_shift.py`), the four-state simulation, the latency note, the clock figures (`make clock-figures`), the worst paths (`make worst-paths`) and the exception breakdown (`make exception-cover`). `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
