@@ -25,7 +25,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 TEST_JOBS ?= 6
 # Extra flags of the sign-off run, for example --record or --release.
 SIGNOFF_ARGS ?=
-export BUILD THREADS NEIGHBORS_PER_CYCLE FLOW_HOME CLK_PERIOD_PS DESIGN
+export BUILD THREADS NEIGHBORS_PER_CYCLE FLOW_HOME CLK_PERIOD_PS DESIGN GRADE
 
 # STAGE KEYS
 # A stage is redone when the content of its inputs or settings changes, never for a date,
@@ -35,7 +35,9 @@ key = $(firstword $(shell (echo '$(2)'; cat $(sort $(wildcard $(1)))) | sha256su
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC := constraints/jxl_rf_flow.sdc constraints/jxl_rf_func.sdc constraints/jxl_rf_shift.sdc
-PHYSICAL := flow/config.tcl flow/common.tcl $(SDC)
+# The fast grade's own settings file joins the inputs of every stage of that grade.
+GRADE_TCL := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+PHYSICAL := flow/config.tcl flow/common.tcl $(SDC) $(GRADE_TCL)
 
 # Synthesis reads the top, the include folders and the RTL files of the design description,
 # not its bench, and maps for the grade's clk period.
@@ -214,12 +216,14 @@ worst-paths: $(VIEWS_STAMP)
 	    grep -v '^\[INFO' $(BUILD)/views/jxl_rf_worst_$$corner.rpt; \
 	done
 
-# What each exception of each sign-off mode covers, on the final database.
+# What each exception of each sign-off mode covers, on the final database. Any ERROR line
+# of the tool in a breakdown fails it.
 exception-cover: $(VIEWS_STAMP)
 	for mode in func shift; do \
 	    MODE=$$mode openroad -exit -threads $(THREADS) scripts/exception_cover.tcl \
 	        > $(BUILD)/views/jxl_rf_exceptions_$$mode.rpt || { cat $(BUILD)/views/jxl_rf_exceptions_$$mode.rpt; exit 1; }; \
 	    grep -v '^\[INFO' $(BUILD)/views/jxl_rf_exceptions_$$mode.rpt; \
+	    ! grep -q '^\[ERROR' $(BUILD)/views/jxl_rf_exceptions_$$mode.rpt || { echo "FAIL ERROR lines in the $$mode breakdown"; exit 1; }; \
 	done
 
 # The sign-off run reads the final database and its GDS, so the views and the project's own

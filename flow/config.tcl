@@ -75,3 +75,10 @@ set cut_pitch_m8_m9 0.114
 # gather around its SRAMs and still leaves room for repair buffers and routing.
 set place_density 0.60
 set setup_margin 0
+
+# GRADE
+# The fast grade's settings (flow/grade_fast.tcl) follow the shared ones and replace those
+# that it names. The 1.06 GHz grade has no file of its own.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] grade_$::env(GRADE).tcl]
+}

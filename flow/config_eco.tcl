@@ -37,3 +37,10 @@ set eco_route_from_guides 1
 # became 329 ps after the ECO's routing in run record 11, a rise of 29% of the limit.
 set eco_split_loads 32
 set eco_split_margin 35
+
+# GRADE
+# The fast grade's settings (flow/grade_fast.tcl) follow the shared ones and replace those
+# that it names. The 1.06 GHz grade has no file of its own.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] grade_$::env(GRADE).tcl]
+}

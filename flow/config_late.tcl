@@ -18,6 +18,16 @@ set sram_clock_pin clk
 set sram_clock_lead 50
 set sram_clock_levels 4
 
+# Port register skew after the tree (cts.tcl): the inputs whose capture registers are
+# clocked later, the slack below which a capture register counts, the arrival past the
+# mean at the slow corner that they are brought to, the buffer and the most buffers on a
+# leaf net. No input for the 1.06 GHz grade.
+set port_skew_inputs {}
+set port_skew_slack 0
+set port_skew_target 0
+set port_skew_buffer BUFx4f_ASAP7_75t_L
+set port_skew_levels 0
+
 # REPAIR
 # The hold margin covers the 4 to 6 ps that hold loses when the block is timed flat at the
 # top, and the gap between estimated and extracted parasitics.
@@ -64,3 +74,10 @@ foreach flavor {L R SL} {
 }
 set gds_black_boxes fakeram.*
 set picture_width 800
+
+# GRADE
+# The fast grade's settings (flow/grade_fast.tcl) follow the shared ones and replace those
+# that it names. The 1.06 GHz grade has no file of its own.
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source [file join [file dirname [file normalize [info script]]] grade_$::env(GRADE).tcl]
+}

@@ -196,6 +196,61 @@ foreach sram $srams buffer $sram_buffers {
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 
+# PORT REGISTER SKEW
+# The input budgets count from the mean clock arrival, so a register that captures from an
+# input port and is clocked ahead of the mean loses that lead from the port path. For the
+# inputs in port_skew_inputs, the registers that capture their paths with less than
+# port_skew_slack of setup slack at the slow corner get clock buffers of their own, one
+# leaf net at a time, until their arrival is port_skew_target past the mean at the slow
+# corner or port_skew_levels buffers are in. The clock check holds port registers to 5% of
+# the period around the mean, and timing repair below sees the new arrivals. Empty for the
+# 1.06 GHz grade, whose tree stays as released.
+if {[llength $port_skew_inputs]} {
+    update_clock_timing
+    set skew_mean [mean_clock_arrival clk slow]
+    set skew_groups {}
+    foreach end [find_timing_paths -from [get_ports $port_skew_inputs] -path_delay max -scenes slow \
+                     -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint \
+                     -slack_max [expr {$port_skew_slack * 1e-12}]] {
+        set pin [get_property $end endpoint]
+        if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {![[[$block findInst [get_full_name $cell]] getMaster] isSequential]} {
+            continue
+        }
+        foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+            set iterm [[ord::get_db_block] findITerm [get_full_name $clock_pin]]
+            dict lappend skew_groups [[$iterm getNet] getName] [get_full_name $clock_pin]
+        }
+    }
+    set skew_index 0
+    dict for {net_name pins} $skew_groups {
+        set pins [lsort -unique $pins]
+        set before [mean_arrival $pins slow]
+        set net [$block findNet $net_name]
+        for {set level 0} {$level < $port_skew_levels} {incr level} {
+            if {[mean_arrival $pins slow] >= $skew_mean + $port_skew_target} {
+                break
+            }
+            set buffer_name skewbuf_$skew_index
+            insert_buffer -buffer_cell $port_skew_buffer -net $net_name -load_pins [get_pins $pins] \
+                -buffer_name $buffer_name -net_name skewnet_$skew_index
+            set inst [$block findInst $buffer_name]
+            set net_name [[[$inst findITerm Y] getNet] getName]
+            [$block findNet $net_name] setSigType CLOCK
+            incr skew_index
+            update_clock_timing
+        }
+        puts $report [format "port skew: %d registers on %s from %.1f to %.1f ps at slow (mean %.1f), %.1f to %.1f ps at fast" \
+            [llength $pins] [$net getName] $before [mean_arrival $pins slow] $skew_mean \
+            [mean_arrival $pins fast] [mean_clock_arrival clk fast]]
+    }
+    puts $report "port skew: $skew_index buffers on [dict size $skew_groups] leaf nets"
+    detailed_placement
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -max_buffer_percent $max_buffer_percent

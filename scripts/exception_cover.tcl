@@ -140,9 +140,12 @@ proc classes {names} {
     return [join $words ", "]
 }
 
+# A path from an unclocked port under a max delay has no endpoint clock: the query then
+# gives NULL, which is tested before its name is asked for, so that no ERROR line is printed.
 proc endpoint_clock {end} {
-    if {![catch {get_full_name [get_property $end endpoint_clock]} name] && $name ne ""} {
-        return $name
+    set clock [get_property $end endpoint_clock]
+    if {$clock ne "" && $clock ne "NULL"} {
+        return [get_full_name $clock]
     }
     set pin [get_property $end endpoint]
     if {[get_ports -quiet [get_full_name $pin]] ne ""} {
