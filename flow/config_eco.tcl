@@ -37,6 +37,10 @@ set eco_route_from_guides 1
 # became 329 ps after the ECO's routing in run record 11, a rise of 29% of the limit.
 set eco_split_loads 32
 set eco_split_margin 35
+# Setup slack in ps at the slow corner below which a net that feeds the driver is too tight
+# to take the copy's load, so that the split is left out. Empty: not judged, as released
+# in the 1.06 GHz grade.
+set eco_split_input_slack ""
 
 # GRADE
 # The fast grade's settings (flow/grade_fast.tcl) follow the shared ones and replace those

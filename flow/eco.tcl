@@ -376,6 +376,26 @@ foreach candidate [split_candidates] {
     set low_mean [expr {[tcl::mathfunc::double [ladd_index $low $axis]] / [llength $low]}]
     set high_mean [expr {[tcl::mathfunc::double [ladd_index $high $axis]] / [llength $high]}]
     set moved [expr {abs($driver_at - $low_mean) > abs($driver_at - $high_mean) ? $low : $high}]
+    # The copy loads the nets that feed the driver. Where eco_split_input_slack is set, a
+    # net whose worst path at the slow corner has less setup slack than that keeps its
+    # load, and the split is left out: the extra load would cost that path more than the
+    # split gains (13 ps on the worst port path of release 1.0).
+    if {$eco_split_input_slack ne ""} {
+        set tight {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+                if {$slack ne "" && $slack < $eco_split_input_slack} {
+                    lappend tight [format "%s %.1f ps" [[$iterm getNet] getName] $slack]
+                }
+            }
+        }
+        if {[llength $tight]} {
+            note [format "Net %s: %d loads, worst at %.0f%% of the slew limit; not split, since its driver %s has inputs below %.1f ps of setup slack: %s" \
+                [$net getName] [llength $loads] [expr {100 * $worst}] [$inst getName] $eco_split_input_slack [join $tight ", "]]
+            continue
+        }
+    }
     set name eco_split_$split_index
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
     foreach iterm [$inst getITerms] {

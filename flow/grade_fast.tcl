@@ -11,3 +11,9 @@ set port_skew_inputs {pix_out_ready}
 set port_skew_slack 30
 set port_skew_target 20
 set port_skew_levels 3
+
+# ECO SPLIT STEP
+# A split's copy loads the nets that feed the driver it copies. On the worst port path of
+# release 1.0 that cost 13 ps (+24.0 to +11.0 ps), so no split here takes load onto a net
+# whose worst path has less than 30 ps of setup slack at SS.
+set eco_split_input_slack 30

@@ -19,4 +19,5 @@ Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Over
 11  :doc:`11_clean_build`          sign-off     +14.1    0        +7.6      0          0       not read   e49d78e
 12  :doc:`12_clean_build_split`    sign-off     +11.0    0        +8.6      0          0       not read   f1fb6d1
 13  :doc:`13_one_call_build`       sign-off     +11.0    0        +8.6      0          0       not read   194aae2
+14  :doc:`14_ci_time`              CI           not run  not run  not run   not run    not run not run    9272835
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======

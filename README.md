@@ -34,6 +34,7 @@ Closed:
 - In shift mode both resets are timed as the tester's inputs, with setup and hold.
 - The exceptions are broken down by mode, and no register D pin, SRAM pin or output port is timed only under one (run record 10).
 - The clock insertion delay and skew are measured and in the integration notes (run 12).
+- CI within its 20-minute aim: a rehearsal on a fresh clone with an empty HOME passed in 1,141 s, with CI's own global placement without the timing-driven passes (run record 14).
 
 Open, each with its figure in `signoff/pending` or in its run record:
 
@@ -41,7 +42,6 @@ Open, each with its figure in `signoff/pending` or in its run record:
 - Release 1.0 is not signed off (below).
 - The ECO's split step does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, which is the worst setup path at +11.0 ps (run record 13).
 - The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO). A metal-only change after release would not keep the frozen wires.
-- CI runs the flow to global placement, and its timing-driven global placement alone takes about 32 minutes, so CI stays above the aim of 20 minutes (run records 10 and 12).
 
 ## Release 1.0
 
