@@ -69,7 +69,7 @@ ECO_VT_STAMP := $(BUILD)/eco_vt/.stamp.$(ECO_VT_KEY)
 FINISH_STAMP := $(BUILD)/final/.stamp.$(FINISH_KEY)
 VIEWS_STAMP := $(BUILD)/views/.stamp.$(VIEWS_KEY)
 
-.PHONY: print-clk-period grades clock-figures worst-paths exception-cover signoff-run own-checks synth floorplan pdn global-place ci-global-place place cts route eco eco-vt finish views signoff test test-rtl checks scan-shift four-state latency-note vectors
+.PHONY: lef-footprint print-clk-period grades clock-figures worst-paths exception-cover signoff-run own-checks synth floorplan pdn global-place ci-global-place place cts route eco eco-vt finish views signoff test test-rtl checks scan-shift four-state latency-note vectors
 
 # A command whose time in seconds is printed after it, for the logs of CI and of make signoff.
 timed = @start=$$(date +%s); $(1); status=$$?; echo "time: $(2) $$(( $$(date +%s) - start )) s"; exit $$status
@@ -216,6 +216,12 @@ worst-paths: $(VIEWS_STAMP)
 	    grep -v '^\[INFO' $(BUILD)/views/jxl_rf_worst_$$corner.rpt; \
 	done
 
+# The grade's LEF abstract must match the 1.06 GHz grade's release abstract (run 13) in
+# size, pins and blockages, so that either grade drops into the same place.
+LEF_FOOTPRINT := runs/13_lef_footprint.txt
+lef-footprint: $(VIEWS_STAMP)
+	python3 scripts/lef_footprint.py $(BUILD)/views/jxl_rf.lef --against $(LEF_FOOTPRINT)
+
 # What each exception of each sign-off mode covers, on the final database. Any ERROR line
 # of the tool in a breakdown fails it.
 exception-cover: $(VIEWS_STAMP)
@@ -236,7 +242,7 @@ signoff-run: $(FINISH_STAMP)
 	$(call timed,signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(NAME),signoff run)
 
 own-checks: $(VIEWS_STAMP)
-	$(call timed,$(MAKE) -j4 checks four-state latency-note clock-figures worst-paths exception-cover,own checks)
+	$(call timed,$(MAKE) -j4 checks four-state latency-note clock-figures worst-paths exception-cover lef-footprint,own checks)
 	openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
 	DB=$(BUILD)/final/jxl_rf_final.odb openroad -exit scripts/check_vt.tcl
 	python3 scripts/scan_shift.py --database $(BUILD)/final/jxl_rf_final.odb

@@ -43,7 +43,7 @@ Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output 
 Supplies and IR drop
 --------------------
 
-``VDD`` and ``VSS`` are on M9 at the top of the block's grid: follow-pins on M1 and M2, straps on M5, M6, M8 and M9, and M7 for via stacks. The static IR-drop limit of the specification is 3% for the block and the parent's grid together, since their drops add. The block's own drop, with ideal supplies on its 12 M9 pin shapes of each net, is 0.92% on ``VDD`` and 1.17% on ``VSS`` (sign-off of run 09, switching power of the bench's workload), so the parent may use 1.8% of the supply at the macro's pins. The block takes 80.0 mW in the bench's workload at the typical corner, 35.7 mW of it in the six SRAMs (estimate), by the sign-off of run 09.
+``VDD`` and ``VSS`` are on M9 at the top of the block's grid: follow-pins on M1 and M2, straps on M5, M6, M8 and M9, and M7 for via stacks. The static IR-drop limit of the specification is 3% for the block and the parent's grid together, since their drops add. The block's own drop, with ideal supplies on its 12 M9 pin shapes of each net, is 0.73% on ``VDD`` and 0.90% on ``VSS`` (sign-off of run 13 on the release database of the 1.06 GHz grade, switching power of the bench's workload), so the parent may use 2.1% of the supply at the macro's pins. The block takes 79.9 mW in the bench's workload at the typical corner, 35.7 mW of it in the six SRAMs (estimate), by the same sign-off. Run 09 had read 0.92%, 1.17% and 80.0 mW.
 
 Clocks
 ------
