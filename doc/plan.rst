@@ -297,3 +297,18 @@ The cause inside the router was not traced: the kept wires and vias around the p
 Since every net is routed again, a net's slew after the ECO is not the slew that its edits were judged on. In the clean build of run record 11 the worst load of a 111-load repair-buffer net had 237 ps at FF on the routing stage's wires and 329 ps after the second routing, over the limit of 320 ps. The ECO therefore splits every net of 32 loads or more whose worst load is within 35% of the slew limit at either corner (``eco_split_loads`` and ``eco_split_margin`` in ``flow/config_eco.tcl``): the half of its loads farther from the driver, taken along the longer side of their spread, moves to a copy of the driver placed at that half's centre and fed from the same inputs. No path gains a stage, and each half has about half the load and half the spread of wire. On the placed database of run record 12, with placement parasitics, the step found nine such nets and legalization moved no cell farther than 8 um (a scratch script, not kept).
 
 The copy's input pin loads the net that feeds the driver, and the step does not judge that net's slack. In run record 12 the copy of the 111-load buffer ``place6529`` added about 4 fF to the output of an AND2x2 on the path from the ``pix_out_ready`` port into the output stage's store, and that path went from +24.0 ps at routing to +11.0 ps, the block's worst setup slack (run record 13). A split whose input net has little setup slack would need a stronger or a new driver for that net; the step does not do this yet.
+
+The fast grade sets ``eco_split_input_slack`` to 30 ps (``flow/grade_fast.tcl``): a split whose driver has an input with less setup slack than that at SS is left out, and the ECO's report names the net and its slack. The 1.06 GHz grade keeps the step as released.
+
+Speed grade at 1.15 GHz
+-----------------------
+
+The same RTL, outline, pins, SRAM row and power grid are closed at a second grade, ``jxl_rf_fast``, with ``clk`` at 870 ps (1.149 GHz). One pixel every four cycles is then 287.4 Mpixel/s, against the grade's goal of at least 287.0. ``shift`` and ``apb_pclk`` stay at 10 ns, the uncertainty at 28 ps for setup and 8 ps for hold, OCV at 5%, and the corners at SS and FF. The port budgets keep their absolute values (380, 420 and 470 ps, and 5 ns on the APB side), so each port path has 73 ps less inside the block. The fixed latency is counted in cycles, so its bound is unchanged.
+
+- Names: the sign-off configuration ``signoff/jxl_rf_fast.toml`` with the locked limits ``signoff/jxl_rf_fast.limits.toml``, the design description ``design_fast.json`` (``design.json`` with ``clk`` at 0.870 ns), the flow settings ``flow/grade_fast.tcl`` and the build folder ``build/jxl_rf_fast/``. ``make GRADE=fast`` selects them.
+- One source for the period: ``CLK_PERIOD_PS`` in the environment, 943 when unset. The functional SDC, synthesis and the exception breakdown read it, so the 1.06 GHz grade's resolved SDC is that of release 1.0.
+- Synthesis gives the same netlist at 870 ps as at 943 ps (``cmp`` of the two), since its ABC script maps for area and delay without a delay target.
+- Means, in this order: the Vt mix (SLVT up to 32% of cells), the port registers' clock arrival and clock skew, useful skew at inner endpoints, and the placement of pass 0's arithmetic. An RTL change is made only with a reason from placed and clocked timing, as a patch applied to a copy for this grade alone; a change of pipeline depth gets a design review first.
+- First target: the path from ``pix_out_ready`` into the output stage's store, +11.0 ps at 943 ps in release 1.0 and so about -62 ps at 870 ps. Its capture registers were clocked about 18 ps ahead of the mean of the ``clk`` registers at SS, and with the early derate 46.5 ps ahead of the late mean arrival that the budget counts from. The clock tree stage gives them clock buffers of their own, one leaf net at a time, until their arrival is 20 ps past the mean at SS (``port_skew_*`` in ``flow/config_late.tcl``, set in ``flow/grade_fast.tcl``). The clock check holds port registers to 5% of the period around the mean, 43.5 ps at 870 ps.
+- Checkpoint: after the clock tree stage, with propagated clocks and hold buffers in, setup at SS must be within 5% of the period (-43 ps), port paths included, before routing starts.
+- Mutants: the RTL and the bench are those of the 1.06 GHz grade, so the mutants draw and its five survivors are too. The grade carries the row ``jxl_rf_fast:mutants:all`` in ``signoff/pending`` and is not signed off while it stands.

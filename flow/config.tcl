@@ -74,6 +74,9 @@ set cut_pitch_m8_m9 0.114
 # Cells and taps fill 48% of the rows on average. A target density of 0.60 lets each stage
 # gather around its SRAMs and still leaves room for repair buffers and routing.
 set place_density 0.60
+# 1: scan_en keeps its input delay during global placement, as released in the 1.06 GHz
+# grade (global_place.tcl says why the fast grade takes it off).
+set gpl_time_scan_enable 1
 set setup_margin 0
 
 # GRADE

@@ -211,7 +211,7 @@ if {[llength $port_skew_inputs]} {
     set skew_groups {}
     foreach end [find_timing_paths -from [get_ports $port_skew_inputs] -path_delay max -scenes slow \
                      -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint \
-                     -slack_max [expr {$port_skew_slack * 1e-12}]] {
+                     -slack_max $port_skew_slack] {
         set pin [get_property $end endpoint]
         if {[get_ports -quiet [get_full_name $pin]] ne ""} {
             continue
@@ -221,7 +221,7 @@ if {[llength $port_skew_inputs]} {
             continue
         }
         foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
-            set iterm [[ord::get_db_block] findITerm [get_full_name $clock_pin]]
+            set iterm [sta::sta_to_db_pin $clock_pin]
             dict lappend skew_groups [[$iterm getNet] getName] [get_full_name $clock_pin]
         }
     }
@@ -235,7 +235,7 @@ if {[llength $port_skew_inputs]} {
                 break
             }
             set buffer_name skewbuf_$skew_index
-            insert_buffer -buffer_cell $port_skew_buffer -net $net_name -load_pins [get_pins $pins] \
+            insert_buffer -buffer_cell $port_skew_buffer -net $net_name -load_pins [lmap pin $pins {sta::find_pin $pin}] \
                 -buffer_name $buffer_name -net_name skewnet_$skew_index
             set inst [$block findInst $buffer_name]
             set net_name [[[$inst findITerm Y] getNet] getName]

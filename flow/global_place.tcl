@@ -19,6 +19,19 @@ set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 # PORT BUFFERS
 buffer_ports
 
+# SCAN ENABLE DURING THE TIMING-DRIVEN PASSES
+# The flow SDC times scan_en against clk from the clock edge, and its tree of buffers to
+# every SE pin is built only by the placement stage's repair. Halfway through global
+# placement, after the pass's own repair, its paths read -1,247 ps at SS against -117 ps for
+# the worst functional path (a placement stopped at the first pass's overflow), and the
+# passes print a worst slack of -5 ns, which the net weights follow. Where
+# gpl_time_scan_enable is 0, scan_en has no input delay during global placement, as
+# test_mode has none: its nets are still repaired for slew, capacitance and fanout, and the
+# constraints are read again in full before the stage's reports.
+if {!$gpl_time_scan_enable} {
+    unset_input_delay [get_ports scan_en]
+}
+
 # GLOBAL PLACEMENT
 # The timing-driven passes keep their repairs. They take about ten minutes each at this
 # size and leave little for setup repair afterwards.
@@ -33,6 +46,9 @@ save_stage $gp_stage
 
 # REPORTS
 set out $build/$gp_stage
+if {!$gpl_time_scan_enable} {
+    read_sdc constraints/jxl_rf_flow.sdc
+}
 estimate_parasitics -placement
 set slow [sta::find_scene slow]
 set timing [open $out/${top}_global_place_timing.rpt w]

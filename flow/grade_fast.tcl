@@ -17,3 +17,8 @@ set port_skew_levels 3
 # release 1.0 that cost 13 ps (+24.0 to +11.0 ps), so no split here takes load onto a net
 # whose worst path has less than 30 ps of setup slack at SS.
 set eco_split_input_slack 30
+
+# GLOBAL PLACEMENT
+# scan_en has no input delay during the timing-driven passes, so that their net weights
+# follow the functional paths and not the unbuffered scan-enable tree (global_place.tcl).
+set gpl_time_scan_enable 0
