@@ -27,6 +27,9 @@ set port_skew_slack 0
 set port_skew_target 0
 set port_skew_buffer BUFx4f_ASAP7_75t_L
 set port_skew_levels 0
+# The delay that one port_skew_buffer adds at the slow corner, before it is measured: two
+# of them moved 14 registers on three leaf nets of run 13's tree by 36.4 to 38.4 ps.
+set port_skew_step 19.0
 
 # REPAIR
 # The hold margin covers the 4 to 6 ps that hold loses when the block is timed flat at the

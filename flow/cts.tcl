@@ -217,7 +217,7 @@ if {[llength $port_skew_inputs]} {
             continue
         }
         set cell [get_cells -of_objects $pin]
-        if {![[[$block findInst [get_full_name $cell]] getMaster] isSequential]} {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isSequential]} {
             continue
         }
         foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
@@ -230,20 +230,27 @@ if {[llength $port_skew_inputs]} {
         set pins [lsort -unique $pins]
         set before [mean_arrival $pins slow]
         set net [$block findNet $net_name]
+        # Another buffer goes in only while it would end nearer the target than short of it,
+        # taking its step as the last one's, and the first as port_skew_step.
+        set step $port_skew_step
         for {set level 0} {$level < $port_skew_levels} {incr level} {
-            if {[mean_arrival $pins slow] >= $skew_mean + $port_skew_target} {
+            set short [expr {$skew_mean + $port_skew_target - [mean_arrival $pins slow]}]
+            if {$short <= 0 || $step - $short > $short} {
                 break
             }
-            set buffer_name skewbuf_$skew_index
+            set last [mean_arrival $pins slow]
             insert_buffer -buffer_cell $port_skew_buffer -net $net_name -load_pins [lmap pin $pins {sta::find_pin $pin}] \
-                -buffer_name $buffer_name -net_name skewnet_$skew_index
-            set inst [$block findInst $buffer_name]
-            set net_name [[[$inst findITerm Y] getNet] getName]
-            [$block findNet $net_name] setSigType CLOCK
+                -buffer_name skewbuf_$skew_index -net_name skewnet_$skew_index
+            # insert_buffer may append a number to the names it is given, so the new net is
+            # found from the registers' clock pins.
+            set new_net [[sta::sta_to_db_pin [sta::find_pin [lindex $pins 0]]] getNet]
+            $new_net setSigType CLOCK
+            set net_name [$new_net getName]
             incr skew_index
             update_clock_timing
+            set step [expr {[mean_arrival $pins slow] - $last}]
         }
-        puts $report [format "port skew: %d registers on %s from %.1f to %.1f ps at slow (mean %.1f), %.1f to %.1f ps at fast" \
+        puts $report [format "port skew: %d registers on %s from %.1f to %.1f ps at slow (mean of all %.1f), %.1f ps at fast (mean of all %.1f)" \
             [llength $pins] [$net getName] $before [mean_arrival $pins slow] $skew_mean \
             [mean_arrival $pins fast] [mean_clock_arrival clk fast]]
     }
