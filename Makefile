@@ -35,8 +35,10 @@ key = $(firstword $(shell (echo '$(2)'; cat $(sort $(wildcard $(1)))) | sha256su
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 SDC := constraints/jxl_rf_flow.sdc constraints/jxl_rf_func.sdc constraints/jxl_rf_shift.sdc
-# The fast grade's own settings file joins the inputs of every stage of that grade.
+# The fast grade's own settings join the inputs of that grade's stages: the early file those
+# of every stage, the late one those of the clock tree stage and later.
 GRADE_TCL := $(if $(GRADE),flow/grade_$(GRADE).tcl)
+GRADE_LATE_TCL := $(if $(GRADE),flow/grade_$(GRADE)_late.tcl)
 PHYSICAL := flow/config.tcl flow/common.tcl $(SDC) $(GRADE_TCL)
 
 # Synthesis reads the top, the include folders and the RTL files of the design description,
@@ -48,7 +50,7 @@ PDN_KEY := $(call key,$(PHYSICAL) flow/pdn.tcl,$(FLOORPLAN_KEY))
 GLOBAL_PLACE_KEY := $(call key,$(PHYSICAL) flow/global_place.tcl flow/scan_stitch.tcl,$(PDN_KEY))
 PLACE_KEY := $(call key,$(PHYSICAL) flow/place.tcl,$(GLOBAL_PLACE_KEY))
 CI_GLOBAL_PLACE_KEY := $(call key,$(PHYSICAL) flow/global_place.tcl flow/scan_stitch.tcl,ci $(PDN_KEY))
-LATE := $(PHYSICAL) flow/config_late.tcl
+LATE := $(PHYSICAL) flow/config_late.tcl $(GRADE_LATE_TCL)
 CTS_KEY := $(call key,$(LATE) flow/cts.tcl,$(PLACE_KEY))
 ROUTE_KEY := $(call key,$(LATE) flow/route.tcl,$(CTS_KEY))
 ECO_KEY := $(call key,$(LATE) flow/config_eco.tcl flow/eco.tcl,$(ROUTE_KEY))

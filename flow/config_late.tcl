@@ -79,8 +79,8 @@ set gds_black_boxes fakeram.*
 set picture_width 800
 
 # GRADE
-# The fast grade's settings (flow/grade_fast.tcl) follow the shared ones and replace those
-# that it names. The 1.06 GHz grade has no file of its own.
+# The fast grade's late settings (flow/grade_fast_late.tcl) follow the shared ones and
+# replace those that it names. The 1.06 GHz grade has no file of its own.
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
-    source [file join [file dirname [file normalize [info script]]] grade_$::env(GRADE).tcl]
+    source [file join [file dirname [file normalize [info script]]] grade_$::env(GRADE)_late.tcl]
 }

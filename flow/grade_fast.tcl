@@ -1,22 +1,7 @@
-# Settings of the 1.15 GHz grade (make GRADE=fast, clk 870 ps). Sourced at the end of
-# config.tcl, config_late.tcl and config_eco.tcl, so each setting here replaces the shared
-# one in every stage that reads it. The 1.06 GHz grade never reads this file.
-
-# PORT REGISTER SKEW
-# The path from pix_out_ready into the output stage's store is the worst port path: its
-# capture registers were clocked about 18 ps ahead of the mean at SS in release 1.0, and
-# with the early derate 46.5 ps ahead of the late mean that the budget counts from. They
-# are brought to 20 ps past the mean, within the clock check's 43.5 ps at 870 ps.
-set port_skew_inputs {pix_out_ready}
-set port_skew_slack 30
-set port_skew_target 20
-set port_skew_levels 3
-
-# ECO SPLIT STEP
-# A split's copy loads the nets that feed the driver it copies. On the worst port path of
-# release 1.0 that cost 13 ps (+24.0 to +11.0 ps), so no split here takes load onto a net
-# whose worst path has less than 30 ps of setup slack at SS.
-set eco_split_input_slack 30
+# Settings of the 1.15 GHz grade (make GRADE=fast, clk 870 ps) for the stages up to
+# placement. Sourced at the end of config.tcl, so each setting here replaces the shared one;
+# flow/grade_fast_late.tcl holds those of the clock tree stage and later. The 1.06 GHz grade
+# never reads either file.
 
 # GLOBAL PLACEMENT
 # scan_en has no input delay during the timing-driven passes, so that their net weights
