@@ -31,6 +31,12 @@ set port_skew_levels 0
 # of them moved 14 registers on three leaf nets of run 13's tree by 36.4 to 38.4 ps.
 set port_skew_step 19.0
 
+# Useful skew at inner endpoints after the tree (cts.tcl): how many of the worst failing
+# endpoints at the slow corner are looked at, and how much more slack than the miss their
+# registers' outgoing paths must keep. None for the 1.06 GHz grade.
+set inner_skew_endpoints 0
+set inner_skew_reserve 30
+
 # REPAIR
 # The hold margin covers the 4 to 6 ps that hold loses when the block is timed flat at the
 # top, and the gap between estimated and extracted parasitics.

@@ -258,6 +258,66 @@ if {[llength $port_skew_inputs]} {
     detailed_placement
 }
 
+# USEFUL SKEW AT INNER ENDPOINTS
+# A register that captures a failing path at the slow corner, and whose own outgoing paths
+# have at least inner_skew_reserve more slack than the miss, gets a clock buffer of its own
+# on its leaf net, so that it captures later by about one buffer. The registers of one leaf
+# net that qualify share one buffer. At most inner_skew_endpoints failing endpoints are
+# looked at, worst first, before timing repair. Off (0 endpoints) for the 1.06 GHz grade.
+if {$inner_skew_endpoints > 0} {
+    update_clock_timing
+    set inner_groups {}
+    set inner_skipped 0
+    # The path ends are read out first: a later slack query on a pin searches again and
+    # frees them.
+    set inner_ends {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count $inner_skew_endpoints \
+                     -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max 0 -sort_by_slack] {
+        lappend inner_ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+    foreach entry $inner_ends {
+        lassign $entry pin_name slack
+        if {[get_ports -quiet $pin_name] ne ""} {
+            continue
+        }
+        set pin [sta::find_pin $pin_name]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        if {![[$inst getMaster] isSequential] || [string match fakeram* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set miss [expr {-$slack}]
+        set cell [get_cells -of_objects $pin]
+        set outgoing ""
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            set slack [get_property $output slack_max]
+            if {$slack ne "" && ($outgoing eq "" || $slack < $outgoing)} {
+                set outgoing $slack
+            }
+        }
+        if {$outgoing eq "" || $outgoing < $miss + $inner_skew_reserve} {
+            incr inner_skipped
+            continue
+        }
+        foreach clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+            dict lappend inner_groups [[[sta::sta_to_db_pin $clock_pin] getNet] getName] [get_full_name $clock_pin]
+        }
+    }
+    set inner_index 0
+    dict for {net_name pins} $inner_groups {
+        set pins [lsort -unique $pins]
+        set before [mean_arrival $pins slow]
+        insert_buffer -buffer_cell $port_skew_buffer -net $net_name -load_pins [lmap pin $pins {sta::find_pin $pin}] \
+            -buffer_name innerskewbuf_$inner_index -net_name innerskewnet_$inner_index
+        [[sta::sta_to_db_pin [sta::find_pin [lindex $pins 0]]] getNet] setSigType CLOCK
+        incr inner_index
+        update_clock_timing
+        puts $report [format "inner skew: %d registers on %s from %.1f to %.1f ps at slow" \
+            [llength $pins] $net_name $before [mean_arrival $pins slow]]
+    }
+    puts $report "inner skew: $inner_index buffers; $inner_skipped failing endpoints left, their outgoing paths too tight"
+    detailed_placement
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin -max_buffer_percent $max_buffer_percent

@@ -20,3 +20,10 @@ set port_skew_levels 3
 # release 1.0 that cost 13 ps (+24.0 to +11.0 ps), so no split here takes load onto a net
 # whose worst path has less than 30 ps of setup slack at SS.
 set eco_split_input_slack 30
+
+# USEFUL SKEW AT INNER ENDPOINTS
+# In the first clock tree run of this grade (run record 15), u_pass1.skip_slot missed by
+# 41.3 ps on a path from u_cfg_cdc.shadow, launched at 340.5 ps and captured at 256.7 ps at
+# SS. The 200 worst failing endpoints before repair are looked at.
+set inner_skew_endpoints 200
+set inner_skew_reserve 30
