@@ -382,11 +382,19 @@ foreach candidate [split_candidates] {
     # split gains (13 ps on the worst port path of release 1.0).
     if {$eco_split_input_slack ne ""} {
         set tight {}
+        # A net's slack is that of its driver's output, the worst path through any of its
+        # loads, since the copy's load slows the net for all of them.
         foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set slack [get_property [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
-                if {$slack ne "" && $slack < $eco_split_input_slack} {
-                    lappend tight [format "%s %.1f ps" [[$iterm getNet] getName] $slack]
+            set input_net [$iterm getNet]
+            if {![$iterm isInputSignal] || $input_net eq "NULL"} {
+                continue
+            }
+            foreach source [$input_net getITerms] {
+                if {[$source isOutputSignal]} {
+                    set slack [get_property [sta::find_pin [string map {\\ ""} [[$source getInst] getName]]/[[$source getMTerm] getName]] slack_max]
+                    if {$slack ne "" && $slack < $eco_split_input_slack} {
+                        lappend tight [format "%s %.1f ps" [$input_net getName] $slack]
+                    }
                 }
             }
         }
