@@ -25,6 +25,15 @@ The design is not signed off: the mutants stay open, 25 of 30 caught against a b
 | Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.2% branches; 25 of 30 (open) and 20 of 20 | [10](runs/10_closure.rst), a235ef0 |
 | DRC, LVS, slew, IR drop, power | specification limits | pass; IR drop 0.73% on VDD and 0.90% on VSS, power 79.9 mW; no pin over the slew limit | [13](runs/13_one_call_build.rst), clean build of 194aae2 |
 
+The table above is the 1.06 GHz grade's. The 1.15 GHz grade (`GRADE=fast`, below) has no final database yet; its figures so far come from exploration runs through the clock tree stage:
+
+| Target, 1.15 GHz grade | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Core clock, setup at SS with OCV | 870 ps, WNS >= 0 at sign-off; within -43 ps after the clock tree | placement -10.3 ps; clock tree -50.1 ps in run 15a, which misses the checkpoint | [15](runs/15_fast_clock_tree.rst), 79a9fe2 |
+| Throughput | at least 287.0 Mpixel/s | not run: the grade's sign-off is not made | |
+| SLVT share | at most 32% of cells | 0.8% placed, 1.5% after the clock tree | [15](runs/15_fast_clock_tree.rst), 79a9fe2 |
+| Everything else | as for the 1.06 GHz grade | not run | |
+
 Closed:
 
 - Setup, hold, slew, port buffers, DRC, LVS, IR drop and power on the final database of the clean build of run 13, made by one call of `make signoff` from an empty folder.
@@ -40,7 +49,10 @@ Open, each with its figure in `signoff/pending` or in its run record:
 
 - Mutants: 25 of 30 caught against a bar of 26, and 83.3% against 85% at a release (run record 10 lists the attempts).
 - Release 1.0 is not signed off (below).
-- The ECO's split step does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, which is the worst setup path at +11.0 ps (run record 13).
+- The ECO's split step of the 1.06 GHz grade does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, which is the worst setup path at +11.0 ps (run record 13). The fast grade's ECO judges it (`eco_split_input_slack`); the 1.06 GHz grade keeps the released step, so that it rebuilds as released.
+- The 1.15 GHz grade is not closed. Its first clock tree run missed the checkpoint of -43 ps at SS with -50.1 ps (run record 15); it has not been routed, and no clean build, sign-off or release 1.1 record exists.
+- The scan chains carry 9,417 hold cells in the 1.06 GHz grade; their hops are short, and the cells come from the hold margin and from clock skew between neighbours (run record 15). No order by clock arrival is written.
+- The timing-driven global placement prints a worst slack of exactly -5 ns in both passes; which path that figure comes from was not found (run record 15).
 - The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO). A metal-only change after release would not keep the frozen wires.
 
 ## Release 1.0
