@@ -6,7 +6,7 @@ The first runs of the fast grade (``GRADE=fast``, ``clk`` at 870 ps), from synth
 The runs were made in a scratch clone with 6 threads, beside the clean build of the 1.06 GHz grade at 8 threads, and are exploration runs: their figures are not those of a clean build. Each was killed first under memory pressure (``oom_score_adj`` 1000).
 
 - Run 15a: ``make cts GRADE=fast THREADS=6`` on commit 79a9fe2, from synthesis.
-- Run 15b: the clock tree stage alone (``openroad flow/cts.tcl``) on run 15a's placed database, on commit f6b688c.
+- Run 15b: the clock tree stage alone (``openroad flow/cts.tcl``) on run 15a's placed database, on commit c4c05e0, with the port register step for the west pixel inputs and useful skew at inner endpoints. A run on commit f6b688c with the first of the two alone was stopped after 24 minutes to make room for it.
 
 Synthesis to placement (run 15a)
 --------------------------------
@@ -59,8 +59,8 @@ The path from ``pix_out_ready`` into the output stage now has +22.0 ps (``u_outp
 
 Two causes remain:
 
-- The west pixel inputs: their capture registers in ``u_input`` and ``u_control`` are clocked ahead of the mean, as the output stage's were. Run 15b names ``pix_in_valid``, ``pix_in_last``, ``pix_in_data`` and ``pix_in_sigma`` to the port register step.
-- Inner paths from the configuration shadow: ``u_cfg_cdc.shadow`` is clocked at the late end of the tree (340.5 ps at SS, the source of the 276.9 ps setup skew in the stage's report), and the ``skip_slot`` registers that its deep paths reach are clocked early. Useful skew there (hanging the shadow registers higher on the tree, or the ``skip_slot`` registers lower) is not done yet.
+- The west pixel inputs: their capture registers in ``u_input`` and ``u_control`` are clocked ahead of the mean, as the output stage's were. ``flow/grade_fast_late.tcl`` now names ``pix_in_valid``, ``pix_in_last``, ``pix_in_data`` and ``pix_in_sigma`` to the port register step.
+- Inner paths from the configuration shadow: ``u_cfg_cdc.shadow`` is clocked at the late end of the tree (340.5 ps at SS, the source of the 276.9 ps setup skew in the stage's report), and the ``skip_slot`` registers that its deep paths reach are clocked early. The clock tree stage now gives useful skew at inner endpoints (``inner_skew_*`` in ``flow/config_late.tcl``): the capture registers of the 200 worst failing endpoints before repair whose outgoing paths keep 30 ps more slack than the miss get a clock buffer of their own. Tried on run 15a's saved database in a timing session, it moved 15 registers on 10 leaf nets by 18 to 23 ps at SS, and the worst setup slack went from -44.9 to -30.3 ps (``u_input.bank_used[0]``), with ``u_pass1.skip_slot`` at -27.1 ps.
 
 Scan hops
 ---------
@@ -84,4 +84,9 @@ The single cells on 5,502 hops of no skew come from the hold margin of the repai
 Run 15b
 -------
 
-(filled in below once the run has ended)
+Run 15b was still in its setup repair at 01:31 UTC, when this record was written, so it gives no figure here, and the checkpoint stays missed on the figures above. The clean build of the 1.06 GHz grade was in its ECO stage beside it.
+
+The ECO split step
+------------------
+
+The fast grade's ECO leaves out a split whose driver has an input net under 30 ps of setup slack at SS, taken at that net's driver (``eco_split_input_slack``). Tried alone on run 13's routed database at 943 ps, it left out the split of ``place6529`` that cost release 1.0 13 ps: its input net ``_027480_`` reads +23.2 ps. A first version took the slack at the copied driver's own input, which covers only the paths through that driver, and would have split it. The step has not run inside a fast-grade ECO yet.
