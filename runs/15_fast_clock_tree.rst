@@ -84,7 +84,7 @@ The single cells on 5,502 hops of no skew come from the hold margin of the repai
 Run 15b
 -------
 
-Run 15b was still in its setup repair at 01:31 UTC, when this record was written, so it gives no figure here, and the checkpoint stays missed on the figures above. The clean build of the 1.06 GHz grade was in its ECO stage beside it.
+Run 15b's setup repair ended at -25.7 ps WNS and -82.5 ps endpoint TNS at SS on 6 endpoints, the worst at ``u_pass1.skip_slot/D`` (its log, before hold repair; run 15a's repair had ended at -50.1 ps on 22 endpoints). Its hold repair was still running at 01:49 UTC, when this record was last written, so the checkpoint figure after hold buffers, which the plan asks for, is not measured, and the checkpoint is not recorded as met. The clean build of the 1.06 GHz grade was in its ECO stage beside it.
 
 The ECO split step
 ------------------
