@@ -77,6 +77,9 @@ set place_density 0.60
 # 1: scan_en keeps its input delay during global placement, as released in the 1.06 GHz
 # grade (global_place.tcl says why the fast grade takes it off).
 set gpl_time_scan_enable 1
+# 1: inputs that load no cell keep their input delay during global placement, as released in
+# the 1.06 GHz grade (global_place.tcl says why the fast grade takes it off).
+set gpl_time_unloaded_inputs 1
 set setup_margin 0
 
 # GRADE

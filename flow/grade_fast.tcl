@@ -7,3 +7,6 @@
 # scan_en has no input delay during the timing-driven passes, so that their net weights
 # follow the functional paths and not the unbuffered scan-enable tree (global_place.tcl).
 set gpl_time_scan_enable 0
+# Inputs that load no cell have no input delay during the timing-driven passes, so that the
+# worst slack that scales their net weights is that of a real path, not -5 ns (global_place.tcl).
+set gpl_time_unloaded_inputs 0
