@@ -4,9 +4,10 @@
 # never reads either file.
 
 # GLOBAL PLACEMENT
-# scan_en has no input delay during the timing-driven passes, so that their net weights
-# follow the functional paths and not the unbuffered scan-enable tree (global_place.tcl).
-set gpl_time_scan_enable 0
+# scan_en keeps its input delay during the timing-driven passes. Untimed there (0), its
+# tree was built for fanout alone: the placement stage's repair left its paths at -43.4 ps
+# and the functional paths at -31.3 ps at SS, against -10.3 ps with it timed (run record 16).
+set gpl_time_scan_enable 1
 # Inputs that load no cell have no input delay during the timing-driven passes, so that the
 # worst slack that scales their net weights is that of a real path, not -5 ns (global_place.tcl).
 set gpl_time_unloaded_inputs 0

@@ -21,7 +21,7 @@ global_place  2,298    -244.9 ps WNS, -18,057.9 ps TNS at SS (run 13 at 943 ps: 
 place         581      -10.3 ps WNS, -37.1 ps TNS at SS; 899 of 113,267 cells SLVT (0.8%)
 ============= ======== ==============================================================================
 
-Global placement ran with ``scan_en`` untimed (``gpl_time_scan_enable 0``). The reason: a scratch placement of run 13's pdn database, stopped at the first timing-driven pass's overflow (0.634) and repaired as that pass repairs, read -1,247 ps at SS on ``scan_en`` into the SE pins and -117 ps on the worst functional path. The placer's own line still read ``GPL-0106 Timing-driven: worst slack -5e-09`` in both passes, as in run 13. OpenROAD prints that figure in its shortest form, so it is exactly -5.000 ns. The timer's worst slack at that point is -1,247 ps, so the printed figure is not the timer's worst slack. Which path the placer weighs there was not found.
+Global placement ran with ``gpl_time_scan_enable 0``, meant to leave ``scan_en`` untimed. It did not: ``unset_input_delay`` without ``-clock`` removes no delay set against a clock, so ``scan_en`` stayed timed in runs 15a and 15b (found later, run record 16; commit e12e2fa names the clock). The reason for the setting: a scratch placement of run 13's pdn database, stopped at the first timing-driven pass's overflow (0.634) and repaired as that pass repairs, read -1,247 ps at SS on ``scan_en`` into the SE pins and -117 ps on the worst functional path. The placer's own line still read ``GPL-0106 Timing-driven: worst slack -5e-09`` in both passes, as in run 13. OpenROAD prints that figure in its shortest form, so it is exactly -5.000 ns. The timer's worst slack at that point is -1,247 ps, so the printed figure is not the timer's worst slack. Which path the placer weighs there was not found in this run; run record 16 finds it: the eight APB inputs that load no cell.
 
 Clock tree, run 15a
 -------------------

@@ -52,7 +52,7 @@ Open, each with its figure in `signoff/pending` or in its run record:
 - The ECO's split step of the 1.06 GHz grade does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, which is the worst setup path at +11.0 ps (run record 13). The fast grade's ECO judges it (`eco_split_input_slack`); the 1.06 GHz grade keeps the released step, so that it rebuilds as released.
 - The 1.15 GHz grade is not closed. Its first clock tree run missed the checkpoint of -43 ps at SS with -50.1 ps (run record 15); it has not been routed, and no clean build, sign-off or release 1.1 record exists.
 - The scan chains carry 9,417 hold cells in the 1.06 GHz grade; their hops are short, and the cells come from the hold margin and from clock skew between neighbours (run record 15). No order by clock arrival is written.
-- The timing-driven global placement prints a worst slack of exactly -5 ns in both passes; which path that figure comes from was not found (run record 15).
+- The timing-driven global placement of the 1.06 GHz grade weighs its nets by a worst slack of -5 ns, that of the eight APB inputs that load no cell, so its real paths get almost no extra weight (run record 16). The grade keeps it, so that it rebuilds as released; the fast grade leaves those inputs untimed during global placement.
 - The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO). A metal-only change after release would not keep the frozen wires.
 
 ## Release 1.0
