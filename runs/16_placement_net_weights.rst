@@ -1,0 +1,60 @@
+Net weights of the timing-driven global placement
+=================================================
+
+Both timing-driven passes of global placement print ``GPL-0106 Timing-driven: worst slack -5e-09`` in both grades, while the stage's own report reads -152.9 ps at SS in the 1.06 GHz grade and -244.9 ps in the fast grade (run record 15). This record finds the nets behind that figure, takes them out of the fast grade's passes, and gives the runs of the fast grade that followed.
+
+Where the -5 ns comes from
+--------------------------
+
+The passes weigh each net by the slack that the resizer keeps for it (``rsz::find_resize_slacks``): the slack at the net's driver, after a repair of slew, capacitance and fanout. A timing session on the global placement database of the 1.06 GHz grade's rebuild on commit 25f1c64, which equals run 13's, ran that same command with the flow SDC and placement parasitics (``rsz::resize_slack_preamble``, ``rsz::find_resize_slacks``, ``rsz::resize_worst_slack_nets``). Its worst tenth of nets, 10,542 of them, began::
+
+    apb_paddr[0]   -4.99999997e-09
+    apb_paddr[1]   -4.99999997e-09
+    apb_pwdata[26] ... apb_pwdata[31]   -4.99999997e-09
+    _036286_       -1.002e-10
+    ...
+    _044884_       +8.89e-11   (the last of the worst tenth)
+
+``apb_paddr[1:0]`` and ``apb_pwdata[31:26]`` load no cell of the synthesized netlist (``grep`` finds no connection to them in ``jxl_rf_synth.v``). OpenSTA gives each of these ports a slack of -5,000 ps, its input delay below zero (``get_property slack_max``), while ``report_checks -through`` and ``-from`` the port find no path. The placer's options name a maximum net weight (``-timing_driven_net_weight_max``) and the share of nets that it weighs (``-timing_driven_nets_percentage``), and its log prints the worst slack of that share. If it scales each weight between the worst slack of the share and the last one, as those options suggest, the real worst net, at -100.2 ps, sits 3.7% of the way from the last (+88.9 ps) to the worst (-5,000 ps) and gets that part of the extra weight, and every other real net less. The placer's source is not on this machine and was not read, so this share is reasoned from the options and the log, not measured.
+
+With the input delays of the unloaded inputs removed in the same session, the worst tenth begins at the real net ``_036286_``, -100.2 ps.
+
+A second finding came from the same session: ``unset_input_delay`` on a port removes nothing unless it names the delay's clock. After ``unset_input_delay [get_ports scan_en]``, as ``flow/global_place.tcl`` wrote it for the fast grade's ``gpl_time_scan_enable 0``, ``scan_en`` still read +254.4 ps and ``apb_paddr[0]`` -5,000 ps; with ``-clock clk`` and ``-clock pclk`` both read INF. Runs 15a and 15b therefore placed with ``scan_en`` timed, not untimed as run record 15 first said.
+
+The change
+----------
+
+Commit e12e2fa adds ``gpl_time_unloaded_inputs``. Where it is 0 (the fast grade), global placement removes, for every clock, the input delay of each input port that loads no cell, and prints them; at that point these are the eight APB inputs and the eight ``scan_in`` ports, which the chains join only after global placement. The constraints are read again in full before the stage's reports. The same commit names ``clk`` in the unset of ``scan_en``. The 1.06 GHz grade keeps both delays (setting 1), so that it rebuilds as released.
+
+Run 16a: unloaded inputs and scan_en untimed
+--------------------------------------------
+
+``make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--record`` from an empty folder in a fresh clone of commit e12e2fa, started at 02:49 UTC, beside the 1.06 GHz grade's rebuild (routing ECO to sign-off, 8 threads). It was stopped in the clock tree stage, after placement had been read.
+
+============= ======== ==============================================================================
+Stage         Time (s) Result
+============= ======== ==============================================================================
+synth         236
+floorplan     38
+pdn           167
+global_place  2,579    GPL-0106 -174.7 ps in the first pass and -218.0 ps in the second
+place         720      -43.4 ps WNS, -13,937.6 ps TNS at SS, worst on ``scan_en`` into SE pins
+============= ======== ==============================================================================
+
+A timing session on each stage's database (flow SDC, placement parasitics) read the same figures again and then the functional paths alone, with ``scan_en`` held at 0. Run 15a's databases, read the same way, give the comparison:
+
+========================== ======================== ========================
+At SS                      Run 15a (commit 79a9fe2) Run 16a (commit e12e2fa)
+========================== ======================== ========================
+global_place, all paths    -244.9 ps                -2,558.2 ps (``scan_en``)
+global_place, functional   -244.9 ps, TNS -18,057.9 -166.5 ps, TNS -33,477.4
+place, all paths           -10.3 ps                 -43.4 ps (``scan_en``)
+place, functional          -10.3 ps, TNS -37.1      -31.3 ps, TNS -875.0
+========================== ======================== ========================
+
+With ``scan_en`` untimed during global placement, the passes' repair buffers its net for fanout alone, and the placement stage's repair then has a 2.5 ns scan-enable tree to mend as well as the functional paths. It left both worse than run 15a. Commit 611b90c therefore times ``scan_en`` again in the fast grade (``gpl_time_scan_enable 1``) and keeps the unloaded inputs untimed.
+
+Run 16b: the clean build with scan_en timed
+-------------------------------------------
+
+``make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--record`` from an empty folder in a fresh clone of commit 611b90c, started at 04:08 UTC. Its figures follow when its stages end.
