@@ -1,7 +1,7 @@
 Runs
 ====
 
-Area includes the six SRAMs (8,427 um2) and, after placement, taps and repair buffers. Timing is at SS with 5% derates, the SRAM's 10% derate and 28 ps of setup uncertainty. Hold is the worse of SS and FF. Runs 01 to 14 are of the 1.06 GHz grade (943 ps); run 15 is of the 1.15 GHz grade (870 ps). 'est' marks a figure estimated after ECO edits and before their routing.
+Area includes the six SRAMs (8,427 um2) and, after placement, taps and repair buffers. Timing is at SS with 5% derates, the SRAM's 10% derate and 28 ps of setup uncertainty. Hold is the worse of SS and FF. Runs 01 to 14 and 17 are of the 1.06 GHz grade (943 ps); runs 15 and 16 are of the 1.15 GHz grade (870 ps). 'est' marks a figure estimated after ECO edits and before their routing.
 
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======
 Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow   DRC     Area (um2) Commit
@@ -21,4 +21,6 @@ Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Over
 13  :doc:`13_one_call_build`       sign-off     +11.0    0        +8.6      0          0       not read   194aae2
 14  :doc:`14_ci_time`              CI           not run  not run  not run   not run    not run not run    9272835
 15  :doc:`15_fast_clock_tree`      clock tree   -50.1    -387.5   +20.0     not run    not run not read   79a9fe2
+16  :doc:`16_net_weights`          placement    -43.4    -13,938  not run   not run    not run 23,323     e12e2fa
+17  :doc:`17_rebuild_106`          sign-off     +11.0    0        +8.6      0          0       not read   25f1c64
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======
