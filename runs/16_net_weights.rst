@@ -57,4 +57,16 @@ With ``scan_en`` untimed during global placement, the passes' repair buffers its
 Run 16b: the clean build with scan_en timed
 -------------------------------------------
 
-``make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--record`` from an empty folder in a fresh clone of commit 611b90c, started at 04:08 UTC. Its figures follow when its stages end.
+``make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--record`` from an empty folder in a fresh clone of commit 611b90c, started at 04:08 UTC, beside the end of the 1.06 GHz grade's rebuild (its views and sign-off run) and then a 1.06 GHz build to the clock tree on a later commit (8 threads each).
+
+============= ======== ==============================================================================
+Stage         Time (s) Result
+============= ======== ==============================================================================
+synth         241
+floorplan     44
+pdn           185
+global_place  2,157    GPL-0106 -174.7 ps and -231.4 ps; the stage's report -166.4 ps WNS, -67,370.8 ps TNS at SS
+place         541      -4.9 ps WNS, -31.5 ps TNS at SS (run 15a: -10.3 ps, -37.1 ps); 540 of 114,587 cells SLVT (0.5%)
+============= ======== ==============================================================================
+
+The worst placed paths run into ``u_pass2_window.history[*]`` (-4.2 ps) in the path-delay group. Global placement reads 78.5 ps better than run 15a at its worst but has 3.7 times its total negative slack; after the placement stage's repair, both worst and total are better than run 15a's. The clock tree stage follows.
