@@ -24,26 +24,26 @@ buffer_ports
 # every SE pin is built only by the placement stage's repair. Halfway through global
 # placement, after the pass's own repair, its paths read -1,247 ps at SS against -117 ps for
 # the worst functional path (a placement stopped at the first pass's overflow), so they
-# would set the worst slack that the passes scale their net weights by (below). Where
+# would set the worst slack that the passes weigh their nets against (below). Where
 # gpl_time_scan_enable is 0, scan_en has no input delay during global placement, as
 # test_mode has none: its nets are still repaired for slew, capacitance and fanout, and the
 # constraints are read again in full before the stage's reports. unset_input_delay removes
 # a delay only when it names the delay's clock: without -clock, as first written, it left
-# scan_en timed.
+# scan_en timed. With scan_en untimed in effect, run 16a placed worse than with it timed
+# (run record 16), so both grades now time it.
 if {!$gpl_time_scan_enable} {
     unset_input_delay -clock clk [get_ports scan_en]
 }
 
 # INPUTS THAT LOAD NO CELL
-# apb_paddr[1:0] and apb_pwdata[31:26] load no cell of the synthesized netlist. OpenSTA gives
-# such a port a slack of its input delay below zero, -5,000 ps for the APB inputs, while no
-# path ends behind it. The resizer's slack of a net is that of its driver, so these eight
-# port nets are the worst that the timing-driven passes find: that is the worst slack of
-# -5 ns that both passes print (GPL-0106). The passes scale each net's weight between that
-# worst slack and the best one of their worst tenth of nets, so a real path at -0.2 ns gets
-# only a few percent of the extra weight. Where gpl_time_unloaded_inputs is 0, inputs that
-# load no cell have no input delay during global placement; the constraints are read again
-# in full before the stage's reports.
+# apb_paddr[1:0] and apb_pwdata[31:26] load no cell of the synthesized netlist, nor do the
+# scan_in ports before the chains are stitched after global placement. OpenSTA gives such a
+# port a slack of its input delay below zero, -5,000 ps for the APB inputs, while no path
+# ends behind it. The resizer's slack of a net is that of its driver, so these port nets are
+# the worst that the timing-driven passes find: that is the worst slack of -5 ns that both
+# passes print (GPL-0106) and weigh their nets against (run record 16). Where
+# gpl_time_unloaded_inputs is 0, inputs that load no cell have no input delay during global
+# placement; the constraints are read again in full before the stage's reports.
 if {!$gpl_time_unloaded_inputs} {
     set unloaded {}
     foreach bterm [[ord::get_db_block] getBTerms] {
