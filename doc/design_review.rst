@@ -60,23 +60,23 @@ Speed grade at 1.15 GHz
 
 The plan's section for the 1.15 GHz grade was reviewed against the requirements before its flow was written. Each finding below names the run that tests its fix; the column "State" says whether that run has been made.
 
-======= ======== ============================================================== ============================================================== ============================================ =========================================
+======= ======== ============================================================== ============================================================== ============================================ ============================================
 Id      Severity Failing case                                                   Fix                                                            Test or run                                  State
-======= ======== ============================================================== ============================================================== ============================================ =========================================
-G1      medium   The path from ``pix_out_ready`` into ``u_output.store`` reads  The checkpoint is taken after the clock tree stage, port paths  The fast grade's clock tree stage, with this open: run record 15 holds the checkpoint
-                 about -62 ps at 870 ps; at global placement it reads about     included. The path is the first target, and its capture        path and the capture registers' arrival at   run; the clean build of the grade is not
-                 +27 ps, since its capture registers' early clocking (46.5 ps), registers are clocked near the mean at SS and FF               SS and FF (run record 15)                    made
-                 the port's 30 ps hold buffer and the ECO split's 13 ps appear
-                 only later, so a checkpoint at global placement passes it
-G2      medium   The bench and the power workload take the period from          The fast grade has its own design description with ``clk`` at  ``scripts/check_grades.py`` in CI; the fast   open: the check runs in CI (run record 14);
-                 ``design.json``, so the fast grade would print 265.15 Mpixel/s 0.870 ns; the SDCs, synthesis and the own timing scripts take   grade's sign-off (throughput, power); a      the fast grade's sign-off is not made; the
-                 against 287.0 and run its power workload 8.4% off its period;  the period from ``CLK_PERIOD_PS``, 943 ps when unset            clean build of the 1.06 GHz grade that       1.06 GHz clean build was started on commit
-                 editing ``design.json`` or the SDCs in place rebuilds the                                                                     repeats release 1.0's reports                25f1c64
-                 1.06 GHz grade
+======= ======== ============================================================== ============================================================== ============================================ ============================================
+G1      medium   The path from ``pix_out_ready`` into ``u_output.store`` reads  The checkpoint is taken after the clock tree stage, port paths The fast grade's clock tree stage, with this open: run records 15 and 16 hold the clock
+                 about -62 ps at 870 ps; at global placement it reads about +27 included. The path is the first target, and its capture        path and the capture registers' arrival at   tree runs; no clean build of the grade has
+                 ps, since its capture registers' early clocking (46.5 ps), the registers are clocked near the mean at SS and FF               SS and FF (run record 15)                    ended
+                 port's 30 ps hold buffer and the ECO split's 13 ps appear only
+                 later, so a checkpoint at global placement passes it
+G2      medium   The bench and the power workload take the period from          The fast grade has its own design description with ``clk`` at  ``scripts/check_grades.py`` in CI; the fast  open: the check runs in CI (run record 14);
+                 ``design.json``, so the fast grade would print 265.15 Mpixel/s 0.870 ns; the SDCs, synthesis and the own timing scripts take  grade's sign-off (throughput, power); a      the 1.06 GHz clean build on commit 25f1c64
+                 against 287.0 and run its power workload 8.4% off its period;  the period from ``CLK_PERIOD_PS``, 943 ps when unset           clean build of the 1.06 GHz grade that       repeated run 13 (run record 17); the fast
+                 editing ``design.json`` or the SDCs in place rebuilds the 1.06                                                                repeats release 1.0's reports                grade's sign-off is not made
+                 GHz grade
 G3      high     Same RTL and a locked bench give the same mutants draw and     The fast grade is closed on every other check and carries the  The fast grade's sign-off run, OPEN with the open: the row is in ``signoff/pending``; the
                  survivors, so the fast grade cannot pass, and the row          mutants row under its own name, ``jxl_rf_fast:mutants:all``;   mutants alone                                sign-off run is not made
                  ``jxl_rf:mutants:all`` does not cover ``jxl_rf_fast``          it is not signed off while the row stands
-G4      high     An RTL change for the fast grade (one cycle of retiming in     An RTL change for the fast grade is a patch that make applies  The 1.06 GHz grade's clean build and record, open: no RTL change has been made; the
-                 pass 0) moves the latency slack from 14 to 13 in both grades   to a copy for ``jxl_rf_fast`` alone; a change of pipeline      unchanged                                    1.06 GHz clean build was started on commit
-                 and fails the 1.06 GHz grade's record check                    depth gets a design review first                                                                            25f1c64
-======= ======== ============================================================== ============================================================== ============================================ =========================================
+G4      high     An RTL change for the fast grade (one cycle of retiming in     An RTL change for the fast grade is a patch that make applies  The 1.06 GHz grade's clean build and record, open: no RTL change has been made; the 1.06
+                 pass 0) moves the latency slack from 14 to 13 in both grades   to a copy for ``jxl_rf_fast`` alone; a change of pipeline      unchanged                                    GHz clean build on commit 25f1c64 repeated
+                 and fails the 1.06 GHz grade's record check                    depth gets a design review first                                                                            run 13 (run record 17)
+======= ======== ============================================================== ============================================================== ============================================ ============================================
