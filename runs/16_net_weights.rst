@@ -1,7 +1,7 @@
 Net weights of the timing-driven global placement
 =================================================
 
-Both timing-driven passes of global placement print ``GPL-0106 Timing-driven: worst slack -5e-09`` in both grades, while the stage's own report reads -152.9 ps at SS in the 1.06 GHz grade and -244.9 ps in the fast grade (run record 15). This record finds the nets behind that figure, takes them out of the fast grade's passes, and gives the runs of the fast grade that followed.
+Both timing-driven passes of global placement print ``GPL-0106 Timing-driven: worst slack -5e-09`` in both grades, while the stage's own report reads -152.9 ps at SS in the 1.06 GHz grade and -244.9 ps in the fast grade (run record 15). This record finds the nets behind that figure, takes them out of the fast grade's passes, and gives the runs of the fast grade that followed, up to the checkpoint after the clock tree.
 
 Where the -5 ns comes from
 --------------------------
@@ -70,3 +70,27 @@ place         541      -4.9 ps WNS, -31.5 ps TNS at SS (run 15a: -10.3 ps, -37.1
 ============= ======== ==============================================================================
 
 The worst placed paths run into ``u_pass2_window.history[*]`` (-4.2 ps) in the path-delay group. Global placement reads 78.5 ps better than run 15a at its worst but has 3.7 times its total negative slack; after the placement stage's repair, both worst and total are better than run 15a's. The clock tree stage follows.
+
+Checkpoint after the clock tree (run 16b)
+-----------------------------------------
+
+The clock tree stage took 5,755 s (run 15a: 4,383 s at 6 threads), beside the 1.06 GHz grade's build to the clock tree. The port register step moved 195 registers on 25 leaf nets with 13 buffers, and useful skew at inner endpoints moved 204 registers with 39 buffers and left 38 failing endpoints whose outgoing paths had no room. Setup repair ended at -21.8 ps on 6 endpoints; hold repair then put in 9,582 and 12 buffers (run 15a: 10,155) to +20.0 ps at FF. The stage's report reads::
+
+    slow: setup WNS -22.1 ps, TNS -78.2 ps, hold WNS 25.7 ps, TNS 0.0 ps
+    fast: setup WNS 167.6 ps, TNS 0.0 ps, hold WNS 20.0 ps, TNS 0.0 ps
+    clk mean register arrival: slow 302.9 ps, fast 180.1 ps
+
+The checkpoint of the plan, setup at SS within -43 ps after the clock tree stage with propagated clocks and hold buffers in, port paths included, is met: -22.1 ps by the stage's report (run 15a: -50.1 ps). A separate timing session on the saved database (flow SDC, placement parasitics, ``STAGE=cts``) read -31.3 ps at SS and +20.0 ps hold at FF, which also meets it; the 9 ps between the two readings were not traced (in run 15a the separate session read 5 ps better than the stage). 1,337 of 125,121 cells are SLVT (1.1%).
+
+The worst endpoints in that session are the west input paths from ``pix_in_valid``, all into ``u_input``::
+
+    u_input.bank_used[1]/D    -31.3 ps
+    u_input.bank_used[2]/D    -30.6 ps
+    u_input.bank_count[32]/D  -25.9 ps
+    u_input.bank_used[0]/D    -20.7 ps
+    u_input.bank_count[17]/D  -14.5 ps
+    u_output.pix_out_data[2]/D -6.7 ps (from pix_out_ready)
+
+The configuration shadow's paths into ``skip_slot``, the second group of worst paths in run 15a, are no longer among them. The path-delay group (resets and port feed-throughs) has +19.8 ps at ``pix_in_ready``.
+
+The routing stage of the same call started at 06:38 UTC.

@@ -31,4 +31,6 @@ The exception breakdown of the functional mode differs from run 13's in two ways
 
 Own checks, from the same call: the floorplan, fanout and SLVT checks (825 of 122,203 cells SLVT, 0.7%), the four-state simulation, the latency note, the clock figures, the worst paths, the exception breakdown, the LEF footprint against ``runs/13_lef_footprint.txt``, and the scan shift simulation on the final database (8 chains, 11,450 flops, 2,069 shift cycles) passed.
 
-The grade therefore rebuilds as released on commit 25f1c64. The commits after it change shared flow files for the fast grade behind settings whose shared values keep the released behaviour (port register step for named inputs, useful skew at inner endpoints, the ECO split's input slack, and the inputs untimed during global placement). They change the stage keys of the 1.06 GHz grade, so its next build redoes every stage from the floorplan; no build of the 1.06 GHz grade has been made on them.
+The grade therefore rebuilds as released on commit 25f1c64. The commits after it change shared flow files for the fast grade behind settings whose shared values keep the released behaviour (port register step for named inputs, useful skew at inner endpoints, the ECO split's input slack, and the inputs untimed during global placement). They change the stage keys of the 1.06 GHz grade, so its next build redoes every stage from the floorplan.
+
+``make cts THREADS=8`` of the 1.06 GHz grade from an empty folder in a fresh clone of commit ad1fca1, which holds all of those changes, ran from 05:06 to 06:39 UTC beside the fast grade's clean build (synth 201 s, floorplan 44 s, pdn 161 s, global_place 2,005 s, place 213 s, cts 3,028 s). Its synthesized netlist and the reports of synthesis, floorplan, global placement (timing and scan chains), placement and the clock tree (timing, cells, tree, stage report) equal run 13's (``cmp``). Routing, the ECO and sign-off were not run on that commit: the ECO split step's change for the fast grade (commit 7ec1d14) is reached in the 1.06 GHz grade only through its shared setting, which is empty there, and no run shows that grade's ECO on it. Commits after ad1fca1 change only comments and documents in the files that the 1.06 GHz grade reads.

@@ -25,13 +25,13 @@ The design is not signed off: the mutants stay open, 25 of 30 caught against a b
 | Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.2% branches; 25 of 30 (open) and 20 of 20 | [10](runs/10_closure.rst), a235ef0 |
 | DRC, LVS, slew, IR drop, power | specification limits | pass; IR drop 0.73% on VDD and 0.90% on VSS, power 79.9 mW; no pin over the slew limit | [13](runs/13_one_call_build.rst), clean build of 194aae2 |
 
-The table above is the 1.06 GHz grade's. The 1.15 GHz grade (`GRADE=fast`, below) has no final database yet; its figures so far come from exploration runs through the clock tree stage:
+The table above is the 1.06 GHz grade's. The 1.15 GHz grade (`GRADE=fast`, below) has no final database yet; its figures so far come from the clock tree stage of run 16b, a clean build from an empty folder whose routing had not ended when this table was written:
 
 | Target, 1.15 GHz grade | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 870 ps, WNS >= 0 at sign-off; within -43 ps after the clock tree | placement -10.3 ps; clock tree -50.1 ps in run 15a, which misses the checkpoint | [15](runs/15_fast_clock_tree.rst), 79a9fe2 |
+| Core clock, setup at SS with OCV | 870 ps, WNS >= 0 at sign-off; within -43 ps after the clock tree | placement -4.9 ps; clock tree -22.1 ps with hold buffers in (stage report; -31.3 ps in a separate session), which meets the checkpoint; not yet routed | [16](runs/16_net_weights.rst), 611b90c |
 | Throughput | at least 287.0 Mpixel/s | not run: the grade's sign-off is not made | |
-| SLVT share | at most 32% of cells | 0.8% placed, 1.5% after the clock tree | [15](runs/15_fast_clock_tree.rst), 79a9fe2 |
+| SLVT share | at most 32% of cells | 0.5% placed, 1.1% after the clock tree | [16](runs/16_net_weights.rst), 611b90c |
 | Everything else | as for the 1.06 GHz grade | not run | |
 
 Closed:
@@ -50,9 +50,9 @@ Open, each with its figure in `signoff/pending` or in its run record:
 - Mutants: 25 of 30 caught against a bar of 26, and 83.3% against 85% at a release (run record 10 lists the attempts).
 - Release 1.0 is not signed off (below).
 - The ECO's split step of the 1.06 GHz grade does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, which is the worst setup path at +11.0 ps (run record 13). The fast grade's ECO judges it (`eco_split_input_slack`); the 1.06 GHz grade keeps the released step, so that it rebuilds as released.
-- The 1.15 GHz grade is not closed. Its first clock tree run missed the checkpoint of -43 ps at SS with -50.1 ps (run record 15); it has not been routed, and no clean build, sign-off or release 1.1 record exists.
+- The 1.15 GHz grade is not closed. Its clean build of run 16b met the checkpoint of -43 ps at SS after the clock tree with -22.1 ps (run record 16; run 15a had -50.1 ps), the worst paths being the west inputs from `pix_in_valid` into `u_input`. No routed, ECO or final database of the grade exists yet, and no sign-off or release 1.1 record.
 - The scan chains carry 9,417 hold cells in the 1.06 GHz grade; their hops are short, and the cells come from the hold margin and from clock skew between neighbours (run record 15). No order by clock arrival is written.
-- The timing-driven global placement of the 1.06 GHz grade weighs its nets by a worst slack of -5 ns, that of the eight APB inputs that load no cell, so its real paths get almost no extra weight (run record 16). The grade keeps it, so that it rebuilds as released; the fast grade leaves those inputs untimed during global placement.
+- The timing-driven global placement of the 1.06 GHz grade weighs its nets by a worst slack of -5 ns, that of the eight APB inputs that load no cell, so, going by the placer's options and its log, its real paths get little extra weight (run record 16). The grade keeps it, so that it rebuilds as released; the fast grade leaves those inputs untimed during global placement.
 - The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO). A metal-only change after release would not keep the frozen wires.
 
 ## Release 1.0
@@ -63,7 +63,7 @@ Release 1.0 is recorded but not signed off.
 - Release database: the final database of the clean build of run 12, which gives the figures above (run record 12).
 - `signoff run --release -j 8` on that database, on commit fa898ce with the renewed record, took about 40 minutes and ended `SIGNOFF FAIL jxl_rf (not signed off): 28 passed; failed: mutants`. Every other check passed, the record comparison among them.
 - Open: the mutants, 83.3% (25 of 30) against the release bar of 85%. The survivors are 5, 9, 11, 19 and 21, with their causes in `signoff/pending`; run record 10 gives the attempts to catch them. The other open items above also stand.
-- `make signoff` on a clean checkout rebuilds the released design: run 13 did so in one call from an empty folder, in 5 h 20 min at 8 threads, and repeated run 12.
+- `make signoff` on a clean checkout rebuilds the released design: run 13 did so in one call from an empty folder, in 5 h 20 min at 8 threads, and repeated run 12. Run 17 did so again on commit 25f1c64, after the speed grades were added, in two calls of the same command (the first was ended with its session during the ECO), and repeated run 13 stage for stage; a build of commit ad1fca1 to the clock tree also equals run 13 (run record 17).
 
 ## Documents
 
