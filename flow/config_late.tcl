@@ -30,6 +30,11 @@ set port_skew_levels 0
 # The delay that one port_skew_buffer adds at the slow corner, before it is measured: two
 # of them moved 14 registers on three leaf nets of run 13's tree by 36.4 to 38.4 ps.
 set port_skew_step 19.0
+# The most that the step may take a register past the mean at either corner, in ps, and the
+# setup slack beyond one step that the registers' outgoing paths must keep. Empty: not
+# judged, as in the first runs of the fast grade.
+set port_skew_limit ""
+set port_skew_reserve ""
 
 # Useful skew at inner endpoints after the tree (cts.tcl): how many of the worst failing
 # endpoints at the slow corner are looked at, and how much more slack than the miss their

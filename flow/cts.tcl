@@ -226,10 +226,31 @@ if {[llength $port_skew_inputs]} {
         }
     }
     set skew_index 0
+    set skew_undone 0
+    set skew_skipped 0
     dict for {net_name pins} $skew_groups {
         set pins [lsort -unique $pins]
         set before [mean_arrival $pins slow]
         set net [$block findNet $net_name]
+        # Where port_skew_reserve is set, a group whose registers' outgoing paths have less
+        # setup slack than one step and the reserve keeps its clock.
+        if {$port_skew_reserve ne ""} {
+            set outgoing ""
+            foreach pin $pins {
+                foreach output [get_pins -of_objects [get_cells -of_objects [get_pins $pin]] -filter "direction == output"] {
+                    set slack [get_property $output slack_max]
+                    if {$slack ne "" && ($outgoing eq "" || $slack < $outgoing)} {
+                        set outgoing $slack
+                    }
+                }
+            }
+            if {$outgoing ne "" && $outgoing < $port_skew_step + $port_skew_reserve} {
+                incr skew_skipped
+                puts $report [format "port skew: %d registers on %s kept at %.1f ps at slow, outgoing slack %.1f ps" \
+                    [llength $pins] [$net getName] $before $outgoing]
+                continue
+            }
+        }
         # Another buffer goes in only while it would end nearer the target than short of it,
         # taking its step as the last one's, and the first as port_skew_step.
         set step $port_skew_step
@@ -239,6 +260,7 @@ if {[llength $port_skew_inputs]} {
                 break
             }
             set last [mean_arrival $pins slow]
+            set last_net $net_name
             insert_buffer -buffer_cell $port_skew_buffer -net $net_name -load_pins [lmap pin $pins {sta::find_pin $pin}] \
                 -buffer_name skewbuf_$skew_index -net_name skewnet_$skew_index
             # insert_buffer may append a number to the names it is given, so the new net is
@@ -248,12 +270,34 @@ if {[llength $port_skew_inputs]} {
             set net_name [$new_net getName]
             incr skew_index
             update_clock_timing
+            # Where port_skew_limit is set, a buffer that takes the registers further past the
+            # mean than the limit at either corner is taken out again, and the registers go
+            # back on the net they came from.
+            if {$port_skew_limit ne "" && ([mean_arrival $pins slow] > $skew_mean + $port_skew_limit
+                                           || [mean_arrival $pins fast] > [mean_clock_arrival clk fast] + $port_skew_limit)} {
+                set buffer_inst [[$new_net getFirstOutput] getInst]
+                set old_net [$block findNet $last_net]
+                foreach iterm [$new_net getITerms] {
+                    if {[$iterm getInst] ne $buffer_inst} {
+                        $iterm disconnect
+                        $iterm connect $old_net
+                    }
+                }
+                odb::dbInst_destroy $buffer_inst
+                odb::dbNet_destroy $new_net
+                set net_name $last_net
+                incr skew_index -1
+                incr skew_undone
+                update_clock_timing
+                break
+            }
             set step [expr {[mean_arrival $pins slow] - $last}]
         }
         puts $report [format "port skew: %d registers on %s from %.1f to %.1f ps at slow (mean of all %.1f), %.1f ps at fast (mean of all %.1f)" \
             [llength $pins] [$net getName] $before [mean_arrival $pins slow] $skew_mean \
             [mean_arrival $pins fast] [mean_clock_arrival clk fast]]
     }
+    puts $report "port skew: $skew_undone buffers taken out again past the limit, $skew_skipped leaf nets kept for their outgoing paths"
     puts $report "port skew: $skew_index buffers on [dict size $skew_groups] leaf nets"
     detailed_placement
 }

@@ -12,8 +12,19 @@
 # the mean, so the pixel inputs of the west edge are named too.
 set port_skew_inputs {pix_out_ready pix_in_valid pix_in_last pix_in_data[*] pix_in_sigma[*]}
 set port_skew_slack 30
-set port_skew_target 20
 set port_skew_levels 3
+# In the clean build of run 16b the worst paths after the tree ran from pix_in_valid into
+# u_input.bank_used, whose registers sat 13.3 ps past the mean at SS: short of the target
+# of 20 ps by less than half a step, so they got no buffer. One more buffer on each leaf net
+# of the failing west-input registers took the worst path from -31.3 to -13.6 ps in a
+# timing session, and the registers' outgoing paths from +36.7 to +18.7 ps; three of those
+# nets then reached 46 to 49 ps past the mean at SS, beyond the clock check's 43.5 ps. So
+# the target is 30 ps, a buffer that ends more than 38 ps past the mean at either corner is
+# taken out again, and registers whose outgoing paths have less than a step and 10 ps of
+# slack keep their clock.
+set port_skew_target 30
+set port_skew_limit 38
+set port_skew_reserve 10
 
 # ECO SPLIT STEP
 # A split's copy loads the nets that feed the driver it copies. On the worst port path of
