@@ -93,4 +93,13 @@ The worst endpoints in that session are the west input paths from ``pix_in_valid
 
 The configuration shadow's paths into ``skip_slot``, the second group of worst paths in run 15a, are no longer among them. The path-delay group (resets and port feed-throughs) has +19.8 ps at ``pix_in_ready``.
 
-The routing stage of the same call started at 06:38 UTC.
+Routing (run 16b, in progress)
+------------------------------
+
+The routing stage of the same call started at 06:38 UTC. From its log, up to the start of detailed routing at about 07:15:
+
+- Global routing: no overflow; 952,617 um of wire, against 798,105 um in run 13's routing stage at 943 ps. The legalized wire length at the end of the clock tree stage was 611,210 um, against 533,801 um in run 15a and 534,596 um in run 13: 14.5% more than run 15a, which placed with the same grade and the -5 ns weighting.
+- Setup repair with global-route parasitics: from -255.8 ps (1,170 endpoints, worst ``u_pass0.g_lane[2].u_sad.g_patch.negative[11]/D``) to -37.9 ps on 17 endpoints, worst ``u_input.bank_used[2]/D``. Run 13's routing stage went from -87.7 ps to +0.016 ps.
+- Hold repair with the same parasitics: from -103.3 ps to -10.5 ps on ``u_pass0_lines.write_pixel_q[35]/D``, with 36 buffers (RSZ-0064: not all endpoints within the margin).
+
+The timing-driven passes, now weighing real slacks, placed with more wire; the global-route parasitics of that wire cost the block far more than the placement estimates showed. Whether the slack gained at placement (-4.9 against -10.3 ps) is worth the wire at routing is not settled by one routed run: run 15a's placement was never routed.
