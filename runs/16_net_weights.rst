@@ -103,3 +103,14 @@ The routing stage of the same call started at 06:38 UTC. From its log, up to the
 - Hold repair with the same parasitics: from -103.3 ps to -10.5 ps on ``u_pass0_lines.write_pixel_q[35]/D``, with 36 buffers (RSZ-0064: not all endpoints within the margin).
 
 The timing-driven passes, now weighing real slacks, placed with more wire; the global-route parasitics of that wire cost the block far more than the placement estimates showed. Whether the slack gained at placement (-4.9 against -10.3 ps) is worth the wire at routing is not settled by one routed run: run 15a's placement was never routed.
+
+Run 16c: the wider port register step, stopped
+----------------------------------------------
+
+The clock tree stage alone (``openroad flow/cts.tcl``, 6 threads) on run 16b's placed database, on commit 51d00ce: port register target 30 ps past the mean, a buffer taken out again where its registers end more than 38 ps past the mean at either corner, and registers kept where their outgoing paths have less than one step and 10 ps of slack. It ran beside run 16b's detailed routing and was stopped after the port register step, at 08:25 UTC, when the machine had 4 GB of memory left and the step's report showed that it had not reached its aim:
+
+- 14 buffers on 25 leaf nets (run 16b: 13); 5 buffers were taken out again past the limit.
+- ``clknet_leaf_9_clk_regs``, whose registers capture the worst path into ``u_input.bank_used``, stayed at 316.2 ps (13.9 ps past the mean). The timing session above had put that net's six failing registers at 340.5 ps with one buffer, 38.2 ps past the mean, just over the limit, so the buffer was most likely one of the five taken out; the report does not print the arrival at which a buffer was taken out, so this is not shown.
+- Three leaf nets kept their clock for their outgoing paths, which read -51.2 to -98.0 ps. That slack is read before the stage's timing repair, so the check judges paths that the repair would mend; this is a weakness of the check as written.
+
+A finer step (a smaller buffer, or a limit nearer the clock check's 43.5 ps) and an outgoing check after repair are left for the next run.
