@@ -93,14 +93,21 @@ The worst endpoints in that session are the west input paths from ``pix_in_valid
 
 The configuration shadow's paths into ``skip_slot``, the second group of worst paths in run 15a, are no longer among them. The path-delay group (resets and port feed-throughs) has +19.8 ps at ``pix_in_ready``.
 
-Routing (run 16b, in progress)
-------------------------------
+Routing (run 16b)
+-----------------
 
 The routing stage of the same call started at 06:38 UTC. From its log, up to the start of detailed routing at about 07:15:
 
 - Global routing: no overflow; 952,617 um of wire, against 798,105 um in run 13's routing stage at 943 ps. The legalized wire length at the end of the clock tree stage was 611,210 um, against 533,801 um in run 15a and 534,596 um in run 13: 14.5% more than run 15a, which placed with the same grade and the -5 ns weighting.
 - Setup repair with global-route parasitics: from -255.8 ps (1,170 endpoints, worst ``u_pass0.g_lane[2].u_sad.g_patch.negative[11]/D``) to -37.9 ps on 17 endpoints, worst ``u_input.bank_used[2]/D``. Run 13's routing stage went from -87.7 ps to +0.016 ps.
 - Hold repair with the same parasitics: from -103.3 ps to -10.5 ps on ``u_pass0_lines.write_pixel_q[35]/D``, with 36 buffers (RSZ-0064: not all endpoints within the margin).
+
+The stage ended at 08:59 UTC after 8,227 s (detailed router peak 41.0 GB), with no global-route overflow and no detailed-route violation. Its report reads::
+
+    slow: setup WNS -197.8 ps, TNS -2716.1 ps, hold WNS 2.9 ps, TNS 0.0 ps
+    fast: setup WNS 165.8 ps, TNS 0.0 ps, hold WNS -7.0 ps, TNS -17.4 ps
+
+The worst setup path runs from ``rst_n`` (and at -142.0 ps from ``u_core_reset_sync.second_stage``) into ``u_pass0_lines.pixel_strobe[1]/D``. Six BUFx2 hold buffers of this stage (``hold24556`` to ``hold24559``, ``hold24137``, ``hold24138``) sit on it, on nets of 1 to 11 loads; the last drives 30 fF with a 250 ps slew and takes 133 ps. The capture register and the ``write_pixel_q`` registers whose hold the stage repaired (-103.3 ps at ``write_pixel_q[25]``) are on ``clknet_leaf_21_run_clk[1]``, whose clock reaches the capture pin of that path at 374.1 ps at SS in the stage's report, 71 ps after the mean arrival of the ``clk`` registers at the clock tree stage (302.9 ps), while ``pixel_strobe[0]`` is on another leaf net. So a late leaf net of the tree, seen at global route, drew hold buffers into logic shared with a setup path, and the ECO's Vt swaps cannot take back 198 ps: run 16b will not meet setup. Why that leaf net reads so late at global route, and whether it read so at the clock tree stage, was not looked into before the session ended; the ECO stage of the same call was left running and ends with the session.
 
 The timing-driven passes, now weighing real slacks, placed with more wire; the global-route parasitics of that wire cost the block far more than the placement estimates showed. Whether the slack gained at placement (-4.9 against -10.3 ps) is worth the wire at routing is not settled by one routed run: run 15a's placement was never routed.
 

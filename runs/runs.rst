@@ -21,6 +21,6 @@ Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Over
 13  :doc:`13_one_call_build`       sign-off     +11.0    0        +8.6      0          0       not read   194aae2
 14  :doc:`14_ci_time`              CI           not run  not run  not run   not run    not run not run    9272835
 15  :doc:`15_fast_clock_tree`      clock tree   -50.1    -387.5   +20.0     not run    not run not read   79a9fe2
-16  :doc:`16_net_weights`          clock tree   -22.1    -78.2    +20.0     not run    not run not read   611b90c
+16  :doc:`16_net_weights`          route        -197.8   -2,716.1 -7.0      0          0       not read   611b90c
 17  :doc:`17_rebuild_106`          sign-off     +11.0    0        +8.6      0          0       not read   25f1c64
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======

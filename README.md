@@ -25,11 +25,11 @@ The design is not signed off: the mutants stay open, 25 of 30 caught against a b
 | Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.2% branches; 25 of 30 (open) and 20 of 20 | [10](runs/10_closure.rst), a235ef0 |
 | DRC, LVS, slew, IR drop, power | specification limits | pass; IR drop 0.73% on VDD and 0.90% on VSS, power 79.9 mW; no pin over the slew limit | [13](runs/13_one_call_build.rst), clean build of 194aae2 |
 
-The table above is the 1.06 GHz grade's. The 1.15 GHz grade (`GRADE=fast`, below) has no final database yet; its figures so far come from the clock tree stage of run 16b, a clean build from an empty folder whose routing had not ended when this table was written:
+The table above is the 1.06 GHz grade's. The 1.15 GHz grade (`GRADE=fast`, below) has no final database yet; its figures come from run 16b, a clean build from an empty folder, up to its routing stage:
 
 | Target, 1.15 GHz grade | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 870 ps, WNS >= 0 at sign-off; within -43 ps after the clock tree | placement -4.9 ps; clock tree -22.1 ps with hold buffers in (stage report; -31.3 ps in a separate session), which meets the checkpoint; not yet routed | [16](runs/16_net_weights.rst), 611b90c |
+| Core clock, setup at SS with OCV | 870 ps, WNS >= 0 at sign-off; within -43 ps after the clock tree | placement -4.9 ps; clock tree -22.1 ps with hold buffers in (stage report; -31.3 ps in a separate session), which meets the checkpoint; routing stage -197.8 ps | [16](runs/16_net_weights.rst), 611b90c |
 | Throughput | at least 287.0 Mpixel/s | not run: the grade's sign-off is not made | |
 | SLVT share | at most 32% of cells | 0.5% placed, 1.1% after the clock tree | [16](runs/16_net_weights.rst), 611b90c |
 | Everything else | as for the 1.06 GHz grade | not run | |
@@ -50,7 +50,7 @@ Open, each with its figure in `signoff/pending` or in its run record:
 - Mutants: 25 of 30 caught against a bar of 26, and 83.3% against 85% at a release (run record 10 lists the attempts).
 - Release 1.0 is not signed off (below).
 - The ECO's split step of the 1.06 GHz grade does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, which is the worst setup path at +11.0 ps (run record 13). The fast grade's ECO judges it (`eco_split_input_slack`); the 1.06 GHz grade keeps the released step, so that it rebuilds as released.
-- The 1.15 GHz grade is not closed. Its clean build of run 16b met the checkpoint of -43 ps at SS after the clock tree with -22.1 ps (run record 16; run 15a had -50.1 ps), the worst paths being the west inputs from `pix_in_valid` into `u_input`. Its routing stage repaired setup at global route to -37.9 ps on 17 endpoints (from `pix_in_valid` into `u_input` again), with 14.5% more placed wire than run 15a, since the timing-driven passes now weigh real slacks; detailed routing was running when this was written. No routed, ECO or final database of the grade exists yet, and no sign-off or release 1.1 record. A wider port register step for those registers (commit 51d00ce) took the worst path from -31.3 to -13.6 ps in a timing session, but in a clock tree run (16c, stopped) its 38 ps limit took out the buffer on those registers' leaf net, so it has not yet helped in a build.
+- The 1.15 GHz grade is not closed. Its clean build of run 16b met the checkpoint of -43 ps at SS after the clock tree with -22.1 ps (run record 16; run 15a had -50.1 ps), the worst paths being the west inputs from `pix_in_valid` into `u_input`. Its routing stage repaired setup at global route to -37.9 ps on 17 endpoints (from `pix_in_valid` into `u_input` again), with 14.5% more placed wire than run 15a, since the timing-driven passes now weigh real slacks; its routing stage then ended at -197.8 ps at SS, on a reset path into `u_pass0_lines.pixel_strobe[1]` that the stage's own hold buffers lengthened behind a leaf net clocked 71 ps past the mean, which the ECO cannot recover (run record 16). No ECO or final database of the grade exists yet, and no sign-off or release 1.1 record. A wider port register step for those registers (commit 51d00ce) took the worst path from -31.3 to -13.6 ps in a timing session, but in a clock tree run (16c, stopped) its 38 ps limit took out the buffer on those registers' leaf net, so it has not yet helped in a build.
 - The scan chains carry 9,417 hold cells in the 1.06 GHz grade; their hops are short, and the cells come from the hold margin and from clock skew between neighbours (run record 15). No order by clock arrival is written.
 - The timing-driven global placement of the 1.06 GHz grade weighs its nets by a worst slack of -5 ns, that of the eight APB inputs that load no cell, so, going by the placer's options and its log, its real paths get little extra weight (run record 16). The grade keeps it, so that it rebuilds as released; the fast grade leaves those inputs untimed during global placement.
 - The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO). A metal-only change after release would not keep the frozen wires.
