@@ -65,9 +65,9 @@ Id      Severity Failing case                                                   
 ======= ======== ============================================================== ============================================================== ============================================ ============================================
 G1      medium   The path from ``pix_out_ready`` into ``u_output.store`` reads  The checkpoint is taken after the clock tree stage, port paths The fast grade's clock tree stage, with this open: the checkpoint is met in the clean
                  about -62 ps at 870 ps; at global placement it reads about +27 included. The path is the first target, and its capture        path and the capture registers' arrival at   build of run 16b, -22.1 ps at SS after the
-                 ps, since its capture registers' early clocking (46.5 ps), the registers are clocked near the mean at SS and FF               SS and FF (run record 15)                    clock tree (run record 16); its routing and
-                 port's 30 ps hold buffer and the ECO split's 13 ps appear only                                                                                                             sign-off have not ended
-                 later, so a checkpoint at global placement passes it
+                 ps, since its capture registers' early clocking (46.5 ps), the registers are clocked near the mean at SS and FF               SS and FF (run record 15)                    clock tree; its routing stage then ended at
+                 port's 30 ps hold buffer and the ECO split's 13 ps appear only                                                                                                             -197.8 ps on a path that its hold buffers
+                 later, so a checkpoint at global placement passes it                                                                                                                       lengthened (run record 16)
 G2      medium   The bench and the power workload take the period from          The fast grade has its own design description with ``clk`` at  ``scripts/check_grades.py`` in CI; the fast  open: the check runs in CI (run record 14);
                  ``design.json``, so the fast grade would print 265.15 Mpixel/s 0.870 ns; the SDCs, synthesis and the own timing scripts take  grade's sign-off (throughput, power); a      the 1.06 GHz clean build on commit 25f1c64
                  against 287.0 and run its power workload 8.4% off its period;  the period from ``CLK_PERIOD_PS``, 943 ps when unset           clean build of the 1.06 GHz grade that       repeated run 13 (run record 17); the fast
