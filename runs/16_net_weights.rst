@@ -107,7 +107,7 @@ The stage ended at 08:59 UTC after 8,227 s (detailed router peak 41.0 GB), with 
     slow: setup WNS -197.8 ps, TNS -2716.1 ps, hold WNS 2.9 ps, TNS 0.0 ps
     fast: setup WNS 165.8 ps, TNS 0.0 ps, hold WNS -7.0 ps, TNS -17.4 ps
 
-The worst setup path runs from ``rst_n`` (and at -142.0 ps from ``u_core_reset_sync.second_stage``) into ``u_pass0_lines.pixel_strobe[1]/D``. Six BUFx2 hold buffers of this stage (``hold24556`` to ``hold24559``, ``hold24137``, ``hold24138``) sit on it, on nets of 1 to 11 loads; the last drives 30 fF with a 250 ps slew and takes 133 ps. The capture register and the ``write_pixel_q`` registers whose hold the stage repaired (-103.3 ps at ``write_pixel_q[25]``) are on ``clknet_leaf_21_run_clk[1]``, whose clock reaches the capture pin of that path at 374.1 ps at SS in the stage's report, 71 ps after the mean arrival of the ``clk`` registers at the clock tree stage (302.9 ps), while ``pixel_strobe[0]`` is on another leaf net. So a late leaf net of the tree, seen at global route, drew hold buffers into logic shared with a setup path, and the ECO's Vt swaps cannot take back 198 ps: run 16b will not meet setup. On the clock tree stage's database (flow SDC, placement parasitics) the same path had +158.1 ps of slack and no hold buffer, its capture clock arriving at 295.6 ps at SS through ``clkbuf_leaf_21_run_clk[1]`` (54.2 ps on that buffer alone, against 24 to 39 ps on the levels above it). The capture clock therefore arrived 78.5 ps later with the routed parasitics than with the clock tree stage's estimate. The routed database gives that leaf net 125.2 um of wire for 20 sinks, its guides mostly on M2 and M3 (47.9 and 68.4 um, 20.5 um on M4, 31.3 um on M5), against 58.9 um for ``clknet_leaf_95_run_clk[1]`` and 42.7 um for ``clknet_leaf_9_clk_regs``; the net above it, ``clknet_4_9__leaf_run_clk[1]``, has 171.3 um, mostly on M4 and M5. The clock tree stage estimates clock wires with M5's resistance (``set_wire_rc -clock -layer M5``), so a long leaf net routed on M2 and M3 arrives later than estimated. That this explains the whole 78.5 ps was not computed before the session ended. The ECO stage of the same call was left running and ends with the session.
+The worst setup path runs from ``rst_n`` (and at -142.0 ps from ``u_core_reset_sync.second_stage``) into ``u_pass0_lines.pixel_strobe[1]/D``. Six BUFx2 hold buffers of this stage (``hold24556`` to ``hold24559``, ``hold24137``, ``hold24138``) sit on it, on nets of 1 to 11 loads; the last drives 30 fF with a 250 ps slew and takes 133 ps. The capture register and the ``write_pixel_q`` registers whose hold the stage repaired (-103.3 ps at ``write_pixel_q[25]``) are on ``clknet_leaf_21_run_clk[1]``, whose clock reaches the capture pin of that path at 374.1 ps at SS in the stage's report, 71 ps after the mean arrival of the ``clk`` registers at the clock tree stage (302.9 ps), while ``pixel_strobe[0]`` is on another leaf net. So a late leaf net of the tree, seen at global route, drew hold buffers into logic shared with a setup path, and the ECO's Vt swaps cannot take back 198 ps: run 16b will not meet setup. On the clock tree stage's database (flow SDC, placement parasitics) the same path had +158.1 ps of slack and no hold buffer, its capture clock arriving at 295.6 ps at SS through ``clkbuf_leaf_21_run_clk[1]`` (54.2 ps on that buffer alone, against 24 to 39 ps on the levels above it). The capture clock therefore arrived 78.5 ps later with the routed parasitics than with the clock tree stage's estimate. The routed database gives that leaf net 125.2 um of wire for 20 sinks, its guides mostly on M2 and M3 (47.9 and 68.4 um, 20.5 um on M4, 31.3 um on M5), against 58.9 um for ``clknet_leaf_95_run_clk[1]`` and 42.7 um for ``clknet_leaf_9_clk_regs``; the net above it, ``clknet_4_9__leaf_run_clk[1]``, has 171.3 um, mostly on M4 and M5. The clock tree stage estimates clock wires with M5's resistance (``set_wire_rc -clock -layer M5``), so a long leaf net routed on M2 and M3 arrives later than estimated. That this explains the whole 78.5 ps was not computed before the session ended. The ECO stage of the same call was stopped at 09:07 UTC, since it could not end within the session.
 
 The timing-driven passes, now weighing real slacks, placed with more wire; the global-route parasitics of that wire cost the block far more than the placement estimates showed. Whether the slack gained at placement (-4.9 against -10.3 ps) is worth the wire at routing is not settled by one routed run: run 15a's placement was never routed.
 
