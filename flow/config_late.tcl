@@ -63,6 +63,9 @@ set route_layer_adjustments {
     M7 0.20
 }
 set congestion_iterations 100
+# Resistance-aware layer assignment (global_route -resistance_aware): off for the 1.06 GHz
+# grade, as released.
+set route_resistance_aware 0
 
 # DETAILED ROUTE
 set route_end_iteration 64

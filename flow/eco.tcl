@@ -18,6 +18,11 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Every call of the global router takes the layer assignment setting of the routing stage.
+set route_options {}
+if {$route_resistance_aware} {
+    lappend route_options -resistance_aware
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $build/route/${top}_route.spef
 }
@@ -141,7 +146,7 @@ set resized 0
 set inserted {}
 
 remove_fillers
-global_route -start_incremental
+global_route -start_incremental {*}$route_options
 
 # SETUP: THRESHOLD SWAPS
 # Each round takes the worst path to every endpoint below the margin and gives its logic
@@ -614,7 +619,7 @@ foreach net [dict values $touched] {
 }
 note "Nets routed again that reach a scan-enable pin: $scan_enable_nets"
 note "Cells to SLVT: $vt_swaps; cells resized: $resized; cells inserted: [llength $inserted]; cells moved, resized or new: [llength $changed_cells]; cells beside them: $neighbors; nets routed again: [dict size $touched]"
-global_route -end_incremental -congestion_report_file $out/${top}_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $out/${top}_eco_congestion.rpt {*}$route_options
 # With eco_route_from_guides set, every signal and clock wire goes, and the router lays
 # the whole design again from the global-route guides. On the routed database it sweeps
 # every region in any case, and kept wires left flops without pin access (DRT-1231, run

@@ -13,18 +13,13 @@
 set port_skew_inputs {pix_out_ready pix_in_valid pix_in_last pix_in_data[*] pix_in_sigma[*]}
 set port_skew_slack 30
 set port_skew_levels 3
-# In the clean build of run 16b the worst paths after the tree ran from pix_in_valid into
-# u_input.bank_used, whose registers sat 13.3 ps past the mean at SS: short of the target
-# of 20 ps by less than half a step, so they got no buffer. One more buffer on each leaf net
-# of the failing west-input registers took the worst path from -31.3 to -13.6 ps in a
-# timing session, and the registers' outgoing paths from +36.7 to +18.7 ps; three of those
-# nets then reached 46 to 49 ps past the mean at SS, beyond the clock check's 43.5 ps. So
-# the target is 30 ps, a buffer that ends more than 38 ps past the mean at either corner is
-# taken out again, and registers whose outgoing paths have less than a step and 10 ps of
-# slack keep their clock.
-set port_skew_target 30
-set port_skew_limit 38
-set port_skew_reserve 10
+set port_skew_target 20
+# Run 16c tried a target of 30 ps with a limit of 38 ps and a reserve of 10 ps on run 16b's
+# placement: the limit took the buffer off the leaf net of the worst u_input.bank_used
+# registers again, which stayed 13.9 ps past the mean, so the step missed its aim. The
+# grade keeps the step of run 16b, with neither limit nor reserve judged.
+set port_skew_limit ""
+set port_skew_reserve ""
 
 # ECO SPLIT STEP
 # A split's copy loads the nets that feed the driver it copies. On the worst port path of
@@ -38,3 +33,17 @@ set eco_split_input_slack 30
 # SS. The 200 worst failing endpoints before repair are looked at.
 set inner_skew_endpoints 200
 set inner_skew_reserve 30
+
+# GLOBAL ROUTE
+# In run 16b's routed database the clock nets between clock buffers kept to the clock
+# layers (M4 to M7), but the leaf nets lay largely on M2 and M3, whose resistance per um is
+# about twice that of M5 (route guides read from the database; the router's source is not
+# on the machine). clknet_leaf_21_run_clk[1] ran 125 um, mostly on M2 and M3, and its
+# 20 registers were clocked 87.5 ps later at SS with extracted parasitics than after the
+# tree; eight more leaf nets of the pass 0 clock were 35 to 57 ps late. Global-route
+# parasitics put setup at -256.0 ps and hold at -103.6 ps before repair, and the hold
+# buffers that followed took the reset path into u_pass0_lines.pixel_strobe[1] to -197.8 ps
+# after routing. With resistance-aware layer assignment on the same database, global-route
+# parasitics read -38.9 ps setup and +10.3 ps hold before repair, and none of those leaf
+# nets ran late (run record 18).
+set route_resistance_aware 1

@@ -12,10 +12,16 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# Every call of the global router takes the layer assignment setting, since each call sets
+# it anew.
+set route_options {}
+if {$route_resistance_aware} {
+    lappend route_options -resistance_aware
+}
 global_route \
     -congestion_iterations $congestion_iterations \
     -congestion_report_file $out/${top}_route_congestion.rpt \
-    -verbose
+    -verbose {*}$route_options
 estimate_parasitics -global_routing
 report_worst_slack -max > $out/${top}_route_global.rpt
 report_worst_slack -min >> $out/${top}_route_global.rpt
@@ -27,10 +33,10 @@ report_worst_slack -min >> $out/${top}_route_global.rpt
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -max_buffer_percent $max_buffer_percent
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $max_buffer_percent
-global_route -start_incremental
+global_route -start_incremental {*}$route_options
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $out/${top}_route_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $out/${top}_route_congestion_repair.rpt {*}$route_options
 estimate_parasitics -global_routing
 report_worst_slack -max >> $out/${top}_route_global.rpt
 report_worst_slack -min >> $out/${top}_route_global.rpt
