@@ -66,4 +66,17 @@ Run 18
 
 The routing stage onward of commit ed6fa87, run stage by stage (``openroad flow/route.tcl``, then ``eco``, ``eco_vt``, ``finish`` and ``views``, 8 threads) in a fresh clone, on a build folder that holds run 16b's databases up to the clock tree. Run 16b's clock tree stage is the one that commit ed6fa87 builds: the commits between them change only comments in ``flow/global_place.tcl``, and the port register step's settings, which ed6fa87 sets back. Started at 10:32 UTC.
 
-Results follow as the stages end.
+The routing stage's log gave, step by step:
+
+=================================================== ============ =========== ==================================
+Step                                                Setup at SS  Hold at FF  Notes
+=================================================== ============ =========== ==================================
+resistance-aware global route                       -38.92 ps    +10.18 ps   10 min 53 s, 943,047 um of wire
+``repair_design``                                                             304 buffers
+``repair_timing -setup``                            -20.13                    486 endpoints worked; 4 left, the
+                                                                              worst ``u_input.bank_used[1]/D``
+``repair_timing -hold``                                          +15.0       21 endpoints, 22 buffers
+detailed placement, incremental global route        -20.37       +14.76      the stage's global route report
+=================================================== ============ =========== ==================================
+
+Against run 16b's routing stage at the same point (-199.3 ps and -46.4 ps in the replay above), the late leaf nets are gone and the stage put in 22 hold buffers, not 36. The worst path is again a west input into ``u_input``, as at the clock tree checkpoint. Detailed routing's first iteration took 35 min 6 s at a peak of 37.9 GB. The run then ended with its session, when the machine was shut down during the router's later iterations; its build folder was on that machine, so no routed database of run 18 exists, and its detailed-route and extracted figures were never read. Run record 19, a clean build of the same flow from an empty folder, carries it on.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Area includes the six SRAMs (8,427 um2) and, after placement, taps and repair buffers. Timing is at SS with 5% derates, the SRAM's 10% derate and 28 ps of setup uncertainty. Hold is the worse of SS and FF. Runs 01 to 14 and 17 are of the 1.06 GHz grade (943 ps); runs 15 and 16 are of the 1.15 GHz grade (870 ps). 'est' marks a figure estimated after ECO edits and before their routing.
+Area includes the six SRAMs (8,427 um2) and, after placement, taps and repair buffers. Timing is at SS with 5% derates, the SRAM's 10% derate and 28 ps of setup uncertainty. Hold is the worse of SS and FF. Runs 01 to 14 and 17 are of the 1.06 GHz grade (943 ps); runs 15, 16, 18 and 19 are of the 1.15 GHz grade (870 ps). 'est' marks a figure estimated after ECO edits and before their routing.
 
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======
 Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow   DRC     Area (um2) Commit
@@ -23,4 +23,5 @@ Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Over
 15  :doc:`15_fast_clock_tree`      clock tree   -50.1    -387.5   +20.0     not run    not run not read   79a9fe2
 16  :doc:`16_net_weights`          route        -197.8   -2,716.1 -7.0      0          0       not read   611b90c
 17  :doc:`17_rebuild_106`          sign-off     +11.0    0        +8.6      0          0       not read   25f1c64
+18  :doc:`18_resistance_aware`     global route -20.4    not read +14.8     not read   not run not read   ed6fa87
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======
