@@ -1,5 +1,5 @@
 The fast grade's clean build with resistance-aware global routing
-================================================================
+=================================================================
 
 ``make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--record`` from an empty build folder in a fresh clone of commit 2b35b26, started at 12:45 UTC, at the beginning of a session, on a machine with nothing else running but a CI rehearsal (496 s, passed) during synthesis and global placement. Commit 2b35b26 has the flow of commit ed6fa87 (run record 18); the commit after it changes only run records. This is the plan's clean build of the fast grade: one call, from an empty folder, to the sign-off run and the project's own checks.
 
@@ -16,9 +16,15 @@ global_place  1,064    GPL-0106 -174.7 ps and -231.4 ps; the stage's report -166
 place         293      -4.9 ps WNS, -31.5 ps TNS at SS, as in run 16b
 cts           2,556    setup WNS -22.1 ps, TNS -78.2 ps at SS; hold +20.0 ps at FF; as in run 16b
 route         4,525    setup WNS -33.5 ps, TNS -296.7 ps at SS; hold -11.2 ps at SS, +9.0 ps at FF; no overflow, no violation; detailed router peak 40.0 GB
+eco           4,012    setup +4.8 ps at SS, hold +9.1 ps at FF, 0 detailed-route violations
+eco_vt        111      2 drivers to SLVT; no pin over the slew limit; setup +4.8 ps, hold +9.1 ps
+finish        55       GDS check: 1,256,140 via instances, as many as the DEF's via references, no empty via cell
+views         605      views written and read back; at FF hold +10.4 ps in the views' report
+own checks    337      every check passed but the LEF footprint (below)
+signoff run   1,809    ``SIGNOFF OPEN jxl_rf_fast (not signed off): 27 passed; open: mutants``
 ============= ======== ==============================================================================
 
-The stages up to the clock tree repeat run 16b's reports, so the checkpoint after the clock tree (setup at SS within -43 ps, hold buffers in, port paths included) is met again at -22.1 ps, with the worst paths of run record 16. They took 69 minutes against 2 h 30 min in run 16b, which shared the machine with a second build.
+The stages up to the clock tree repeat run 16b's reports, so the checkpoint after the clock tree (setup at SS within -43 ps, hold buffers in, port paths included) is met again at -22.1 ps, with the worst paths of run record 16. They took 69 minutes against 2 h 30 min in run 16b, which shared the machine with a second build. The call ended at 16:52 UTC, after 4 h 7 min, with a peak resident set of 42.6 GB (``/usr/bin/time``), and exit status 2, from the LEF footprint check (below).
 
 Scan hops
 ---------
@@ -47,3 +53,86 @@ The ECO stage (the fast grade's first) read the routed database with the routing
     Hold round 2: 1 endpoints below 8.0 ps, 1 delay cells, WNS now 10.7 ps
 
 The split step judged the nets that feed each driver it would copy (``eco_split_input_slack`` of 30 ps): it split 24 nets and left two alone, ``net7959`` (74 loads), whose driver's input net had 16.0 ps of setup slack, and ``net8670`` (87 loads), 19.7 ps. Three port buffers went on ``test_mode``, ``scan_in[7]`` and ``scan_in[2]``, and three delay cells on two scan inputs for hold. The report's line after the edits reads -5,805.4 ps setup at SS and -5,433.7 ps at FF in the stage's own session; a separate timing session on the stage's saved placed database (flow SDC, the routing stage's SPEF, the new nets without parasitics) read +5.2 ps at SS, worst ``u_input.bank_used[1]/D`` from ``pix_in_valid``. The cause of the in-session figure was not traced; the stage's figures after its routing are the ones that count.
+
+After its routing (detailed-route iterations: 20,105, 2,090, 1,251, 28, 1, 1 and 0; peak resident set of the stage's process 42.6 GB), the stage's report reads::
+
+    After, slow: setup WNS 4.8 ps, TNS 0.0 ps, hold WNS 23.3 ps, TNS 0.0 ps
+    After, fast: setup WNS 163.7 ps, TNS 0.0 ps, hold WNS 9.1 ps, TNS 0.0 ps
+
+The Vt stage then gave two drivers over the slew limit their SLVT twins and left no pin over it. The final database has 125,521 cells besides fill: 113,621 LVT, 9,934 RVT and 1,966 SLVT (1.6%, against the limit of 32%; ``scripts/check_vt.tcl``).
+
+Sign-off
+--------
+
+The sign-off run of the same call on the final database ended::
+
+    SIGNOFF OPEN jxl_rf_fast (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every check passed but the mutants, which stay open under their own row, ``jxl_rf_fast:mutants:all``, with the draw and the five survivors of release 1.0 (the RTL and the bench are the same). The run wrote the grade's figures to ``runs/signoff.csv``. Against release 1.0 (run 13):
+
+================================== ================= ===================
+Figure (sign-off)                  Run 19, 870 ps    Run 13, 943 ps
+================================== ================= ===================
+Setup WNS at SS, functional mode   +4.3 ps           +11.0 ps
+Hold WNS, worst mode and corner    +9.9 ps (shift,   +8.6 ps (FF)
+                                   FF)
+Throughput (bench ``workload``)    287.4 Mpixel/s    265.15 Mpixel/s
+Power (bench workload, typical)    86.2 mW           79.9 mW
+SRAMs' part of the power           37.3 mW           35.7 mW
+Static IR drop, VDD / VSS          0.93% / 1.10%     0.73% / 0.90%
+Cell area                          15,712.2 um2      15,396 um2
+Wire length                        729,756 um        611,902 um
+SLVT share of the final cells      1.6%              0.7%
+================================== ================= ===================
+
+Power and every figure of a path through an SRAM rest on the SRAM's typical-only model and are estimates. The grade's power rises by 7.9%, a little less than its clock (8.4%); its IR drop by 0.20 points on each net.
+
+Worst paths
+-----------
+
+``make worst-paths`` on the final database (functional mode, one corner a session). Setup at SS:
+
+====== ===================================================== ======================================================
+Slack  Start                                                 End
+====== ===================================================== ======================================================
+4.3    ``pix_in_valid`` (port)                               ``u_input.bank_used[1]/D``
+4.8    ``u_pass0.g_lane[2].u_sad.g_patch.magnitude[25]/QN``  ``u_pass0.g_lane[2].u_sad.sad[39]/D``
+6.8    ``u_pass0.g_lane[2].u_sad.g_patch.magnitude[25]/QN``  ``u_pass0.g_lane[2].u_sad.sad[42]/D``
+7.1    ``u_pass0.g_lane[0].u_weight.neighbor_at_weight[6]``  ``u_pass0.g_lane[0].u_weight.weighted[18]/D``
+8.5    ``u_control.stage_phase[2]/QN``                       ``u_pass0.g_lane[1].u_sad.g_patch.magnitude[74]/D``
+====== ===================================================== ======================================================
+
+Hold at FF: 10.4 ps and up, all on scan inputs (``SI``) but two into ``u_output.store`` at 12.5 ps. The path from ``pix_out_ready`` into ``u_output.store``, the plan's first target, is not among the ten worst setup paths. The line-buffer read paths keep 449.7 to 579.9 ps at SS (estimates).
+
+Clock figures
+-------------
+
+``make clock-figures`` (no derate, extracted parasitics, one corner a session):
+
+============================================== ====== ====== ======== ========= ======== =========
+Registers                                      Corner Pins   Min (ps) Mean (ps) Max (ps) Skew (ps)
+============================================== ====== ====== ======== ========= ======== =========
+``clk``, all                                   SS     11,039 253.1    287.0     328.1    75.0
+``clk``, all                                   FF     11,039 147.5    168.5     194.7    47.2
+``clk``, west port registers (``pix_in_*``)    SS     179    294.5    310.6     322.2    27.8
+``clk``, west port registers (``pix_in_*``)    FF     179    174.0    182.6     192.1    18.1
+``clk``, east port registers (``pix_out_*``)   SS     153    285.1    304.6     315.6    30.5
+``clk``, east port registers (``pix_out_*``)   FF     153    169.6    180.8     187.1    17.5
+``apb_pclk``, all                              SS     415    122.7    128.1     132.5    9.8
+``apb_pclk``, all                              FF     415    67.5     72.4      76.7     9.2
+``clk``, the six SRAM clock pins (estimate)    SS     6      236.7    242.0     253.1    16.4
+``clk``, the six SRAM clock pins (estimate)    FF     6      137.6    143.7     150.8    13.2
+============================================== ====== ====== ======== ========= ======== =========
+
+The port registers sit 17.6 to 23.6 ps after the mean of all ``clk`` registers at SS and 12.3 to 14.1 ps at FF, inside the clock check's window of 30 ps; the skew over all ``clk`` registers is 75.0 ps at SS, against 102.9 ps in release 1.0. Each SRAM leads the mean by 34.0 to 50.3 ps at SS and 17.7 to 30.9 ps at FF.
+
+Project's own checks
+--------------------
+
+The own-checks target ran fanout and Vt (pass), four-state simulation (pass, 200 ``clk`` samples), the latency note (pass, 14 cycles of slack at every width), clock figures and worst paths (pass), the exception breakdown (pass, no ERROR line in either mode) and the LEF footprint, which failed::
+
+    FAIL build/jxl_rf_fast/views/jxl_rf.lef differs from runs/13_lef_footprint.txt: 15 lines missing, 15 new
+
+The failure stopped the target before the floorplan check, the final Vt check and the scan shift simulation; these three were run by hand afterwards with the same commands on the same database and passed (``FLOORPLAN CHECK PASSED``; ``check_vt: PASS``, 1.6% SLVT; ``scan_shift: PASS, 8 chains, 11450 flops``, 2,069 shift cycles).
+
+The abstract's size and pins equal the 1.06 GHz grade's, but its blockage on every layer reaches y = 163.949 um, against 162.467 um in release 1.0's abstract (``write_abstract_lef -bloat_occupied_layers`` blocks each layer up to the highest shape of the block). The final DEF has signal wires of 70 nets on M2 to M7 above 162.467 um, up to a centre line at 163.935 um, in the band between the core's top edge (162.0 um) and the die's (164.16 um), between x = 31.4 and 119.4 um, across the tops of the two SRAM columns there; release 1.0's blockage ends 0.467 um above the core's edge. A parent that routes in that band over a 1.06 GHz macro would short to the fast grade's wires there, so the two grades do not drop into the same place, as the plan asks. The fix is a routing blockage on the signal layers above 162.467 um in the fast grade's routing, so that its wires keep within the released envelope; it needs the routing stage and everything after it again, and is not made in this run.
