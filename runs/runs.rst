@@ -24,5 +24,5 @@ Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Over
 16  :doc:`16_net_weights`          route        -197.8   -2,716.1 -7.0      0          0       not read   611b90c
 17  :doc:`17_rebuild_106`          sign-off     +11.0    0        +8.6      0          0       not read   25f1c64
 18  :doc:`18_resistance_aware`     global route -20.4    not read +14.8     not read   not run not read   ed6fa87
-19  :doc:`19_fast_clean_build`    sign-off     +4.3     0        +9.9      0          0       not read   2b35b26
+19  :doc:`19_fast_clean_build`     sign-off     +4.3     0        +9.9      0          0       not read   2b35b26
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======
