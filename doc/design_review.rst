@@ -63,20 +63,26 @@ The plan's section for the 1.15 GHz grade was reviewed against the requirements 
 ======= ======== ============================================================== ============================================================== ============================================ ============================================
 Id      Severity Failing case                                                   Fix                                                            Test or run                                  State
 ======= ======== ============================================================== ============================================================== ============================================ ============================================
-G1      medium   The path from ``pix_out_ready`` into ``u_output.store`` reads  The checkpoint is taken after the clock tree stage, port paths The fast grade's clock tree stage, with this open: the checkpoint is met in the clean
-                 about -62 ps at 870 ps; at global placement it reads about +27 included. The path is the first target, and its capture        path and the capture registers' arrival at   build of run 16b, -22.1 ps at SS after the
-                 ps, since its capture registers' early clocking (46.5 ps), the registers are clocked near the mean at SS and FF               SS and FF (run record 15)                    clock tree; its routing stage then ended at
-                 port's 30 ps hold buffer and the ECO split's 13 ps appear only                                                                                                             -197.8 ps on a path that its hold buffers
-                 later, so a checkpoint at global placement passes it                                                                                                                       lengthened (run record 16)
-G2      medium   The bench and the power workload take the period from          The fast grade has its own design description with ``clk`` at  ``scripts/check_grades.py`` in CI; the fast  open: the check runs in CI (run record 14);
-                 ``design.json``, so the fast grade would print 265.15 Mpixel/s 0.870 ns; the SDCs, synthesis and the own timing scripts take  grade's sign-off (throughput, power); a      the 1.06 GHz clean build on commit 25f1c64
-                 against 287.0 and run its power workload 8.4% off its period;  the period from ``CLK_PERIOD_PS``, 943 ps when unset           clean build of the 1.06 GHz grade that       repeated run 13 (run record 17); the fast
-                 editing ``design.json`` or the SDCs in place rebuilds the 1.06                                                                repeats release 1.0's reports                grade's sign-off is not made
-                 GHz grade
-G3      high     Same RTL and a locked bench give the same mutants draw and     The fast grade is closed on every other check and carries the  The fast grade's sign-off run, OPEN with the open: the row is in ``signoff/pending``; the
-                 survivors, so the fast grade cannot pass, and the row          mutants row under its own name, ``jxl_rf_fast:mutants:all``;   mutants alone                                sign-off run is not made
-                 ``jxl_rf:mutants:all`` does not cover ``jxl_rf_fast``          it is not signed off while the row stands
-G4      high     An RTL change for the fast grade (one cycle of retiming in     An RTL change for the fast grade is a patch that make applies  The 1.06 GHz grade's clean build and record, open: no RTL change has been made; the 1.06
-                 pass 0) moves the latency slack from 14 to 13 in both grades   to a copy for ``jxl_rf_fast`` alone; a change of pipeline      unchanged                                    GHz clean build on commit 25f1c64 repeated
-                 and fails the 1.06 GHz grade's record check                    depth gets a design review first                                                                            run 13 (run record 17)
+G1      medium   The path from ``pix_out_ready`` into ``u_output.store`` reads  The checkpoint is taken after the clock tree stage, port paths The fast grade's clock tree stage, with this closed: run 19's clock tree stage met the
+                 about -62 ps at 870 ps; at global placement it reads about +27 included. The path is the first target, and its capture        path and the capture registers' arrival at   checkpoint at -22.1 ps at SS; on its final
+                 ps, since its capture registers' early clocking (46.5 ps), the registers are clocked near the mean at SS and FF               SS and FF (run record 15)                    database the east port registers sit 17.6 ps
+                 port's 30 ps hold buffer and the ECO split's 13 ps appear only                                                                                                             (SS) and 12.3 ps (FF) after the mean of the
+                 later, so a checkpoint at global placement passes it                                                                                                                       clk registers, setup is +4.3 ps at sign-off
+                                                                                                                                                                                            and the path is not among the ten worst (run
+                                                                                                                                                                                            record 19)
+G2      medium   The bench and the power workload take the period from          The fast grade has its own design description with ``clk`` at  ``scripts/check_grades.py`` in CI; the fast  closed: the check runs in CI (run record
+                 ``design.json``, so the fast grade would print 265.15 Mpixel/s 0.870 ns; the SDCs, synthesis and the own timing scripts take  grade's sign-off (throughput, power); a      14); the 1.06 GHz clean build on commit
+                 against 287.0 and run its power workload 8.4% off its period;  the period from ``CLK_PERIOD_PS``, 943 ps when unset           clean build of the 1.06 GHz grade that       25f1c64 repeated run 13 (run record 17); run
+                 editing ``design.json`` or the SDCs in place rebuilds the 1.06                                                                repeats release 1.0's reports                19's sign-off printed 287.4 Mpixel/s and
+                 GHz grade                                                                                                                                                                  86.2 mW from the grade's own design
+                                                                                                                                                                                            description
+G3      high     Same RTL and a locked bench give the same mutants draw and     The fast grade is closed on every other check and carries the  The fast grade's sign-off run, OPEN with the open: run 19's sign-off run ends OPEN with
+                 survivors, so the fast grade cannot pass, and the row          mutants row under its own name, ``jxl_rf_fast:mutants:all``;   mutants alone                                the mutants alone, and the row stays in
+                 ``jxl_rf:mutants:all`` does not cover ``jxl_rf_fast``          it is not signed off while the row stands                                                                   signoff/pending; of the project's own checks
+                                                                                                                                                                                            the LEF footprint still fails (run record
+                                                                                                                                                                                            19)
+G4      high     An RTL change for the fast grade (one cycle of retiming in     An RTL change for the fast grade is a patch that make applies  The 1.06 GHz grade's clean build and record, closed: no RTL change was made; the 1.06 GHz
+                 pass 0) moves the latency slack from 14 to 13 in both grades   to a copy for ``jxl_rf_fast`` alone; a change of pipeline      unchanged                                    clean build on commit 25f1c64 repeated run
+                 and fails the 1.06 GHz grade's record check                    depth gets a design review first                                                                            13 (run record 17), and run 19 closed the
+                                                                                                                                                                                            fast grade's timing on the frozen RTL
 ======= ======== ============================================================== ============================================================== ============================================ ============================================

@@ -3,6 +3,8 @@ jxl_rf integration notes
 
 ``jxl_rf`` is one flat hard macro of 259.038 x 164.160 um. It abuts the inverse transform on its west edge and faces color conversion across a routing channel on its east edge. The APB port, scan, test and reset pins and both clocks are on the south edge. ``make views`` writes the hand-off into ``build/jxl_rf/views/``: GDS, LEF abstract, netlist, Liberty models at SS and FF, SPEF, the SDC of each mode (``jxl_rf_func.sdc``, ``jxl_rf_shift.sdc``) and the scan chain description, each read back once by the tool that uses it. The SDC files are written by OpenSTA's ``write_sdc`` and source no file.
 
+The 1.15 GHz grade, ``jxl_rf_fast`` (``clk`` at 870 ps), has the same RTL, outline and pins; ``make views GRADE=fast`` writes its hand-off into ``build/jxl_rf_fast/views/``, with the same file names. Its abstract is not yet the same as the 1.06 GHz grade's: in run 19 its blockage on every layer reaches 163.949 um against 162.467 um, since some of its signal wires run in the band between the core's top edge and the die's, above two SRAM columns. Until that is fixed, a parent that may take either grade keeps its own wires out of the block's top 2.2 um as well as the rest of the block.
+
 Unless a run is named, the measured figures below come from the final database of run 09 (commit 67ee020), which passed sign-off apart from the mutants. The clock figures come from the clean build of run 12 (commit f1fb6d1), which keeps run 09's outline and pins but has its own clock tree. Figures that rest on the SRAM's typical-only model are estimates: every timing figure of a path through an SRAM, and the SRAM clock pins' arrival.
 
 Pins
@@ -45,6 +47,8 @@ Supplies and IR drop
 
 ``VDD`` and ``VSS`` are on M9 at the top of the block's grid: follow-pins on M1 and M2, straps on M5, M6, M8 and M9, and M7 for via stacks. The static IR-drop limit of the specification is 3% for the block and the parent's grid together, since their drops add. The block's own drop, with ideal supplies on its 12 M9 pin shapes of each net, is 0.73% on ``VDD`` and 0.90% on ``VSS`` (sign-off of run 13 on the release database of the 1.06 GHz grade, switching power of the bench's workload), so the parent may use 2.1% of the supply at the macro's pins. The block takes 79.9 mW in the bench's workload at the typical corner, 35.7 mW of it in the six SRAMs (estimate), by the same sign-off. Run 09 had read 0.92%, 1.17% and 80.0 mW.
 
+The 1.15 GHz grade drops 0.93% on ``VDD`` and 1.10% on ``VSS`` and takes 86.2 mW, 37.3 mW of it in the SRAMs (estimate), by the sign-off of run 19 on its final database (commit 2b35b26), so the parent may use 1.9% of the supply beside it. A place that takes either grade budgets 1.9%.
+
 Clocks
 ------
 
@@ -81,6 +85,25 @@ pass 2, ``u_pass2_lines.u_sram0``        252.6           -39.3          154.2   
 ======================================== =============== ============== =============== ==============
 
 Every SRAM leads its registers. The Gaborish SRAM has the smallest lead, 19.7 ps at SS, and its read path still has 641.3 ps of slack at SS (estimate). In run 09 the pass 0 pair led by only 0.7 and 5.6 ps. The parent sees only the port registers' arrival above.
+
+For the 1.15 GHz grade, the same script on the final database of run 19 (commit 2b35b26) gives:
+
+============================================== ====== ====== ======== ========= ======== =========
+Registers, 1.15 GHz grade                      Corner Pins   Min (ps) Mean (ps) Max (ps) Skew (ps)
+============================================== ====== ====== ======== ========= ======== =========
+``clk``, all                                   SS     11,039 253.1    287.0     328.1    75.0
+``clk``, all                                   FF     11,039 147.5    168.5     194.7    47.2
+``clk``, west port registers (``pix_in_*``)    SS     179    294.5    310.6     322.2    27.8
+``clk``, west port registers (``pix_in_*``)    FF     179    174.0    182.6     192.1    18.1
+``clk``, east port registers (``pix_out_*``)   SS     153    285.1    304.6     315.6    30.5
+``clk``, east port registers (``pix_out_*``)   FF     153    169.6    180.8     187.1    17.5
+``apb_pclk``, all                              SS     415    122.7    128.1     132.5    9.8
+``apb_pclk``, all                              FF     415    67.5     72.4      76.7     9.2
+``clk``, the six SRAM clock pins (estimate)    SS     6      236.7    242.0     253.1    16.4
+``clk``, the six SRAM clock pins (estimate)    FF     6      137.6    143.7     150.8    13.2
+============================================== ====== ====== ======== ========= ======== =========
+
+Its SRAMs lead the mean of the ``clk`` registers by 34.0 to 50.3 ps at SS and 17.7 to 30.9 ps at FF. The mean arrival at its port registers is 16.2 ps (west) and 16.0 ps (east) later at SS than the 1.06 GHz grade's, and 4.4 and 3.1 ps later at FF; a parent that takes either grade budgets for both.
 
 Resets
 ------

@@ -1,6 +1,6 @@
 # jxl_rf
 
-`jxl_rf` is the JPEG XL restoration filter of one image-decoder pipe: Gaborish smoothing followed by the three passes of the edge-preserving filter, on a stream of 36-bit XYB pixels in strips of up to 256 columns. It is built as one flat ASAP7 macro of 259.038 x 164.160 um with six 256x128 line-buffer SRAMs, clocked at 1.06 GHz (943 ps), and takes one pixel every four cycles (265 Mpixel/s, enough for 4K30).
+`jxl_rf` is the JPEG XL restoration filter of one image-decoder pipe: Gaborish smoothing followed by the three passes of the edge-preserving filter, on a stream of 36-bit XYB pixels in strips of up to 256 columns. It is built as one flat ASAP7 macro of 259.038 x 164.160 um with six 256x128 line-buffer SRAMs, clocked at 1.06 GHz (943 ps), and takes one pixel every four cycles (265 Mpixel/s, enough for 4K30). A second speed grade, `jxl_rf_fast`, builds the same RTL, outline and pins at 1.15 GHz (870 ps, 287.4 Mpixel/s).
 
 ![Placed cells by unit under the SRAM row](runs/img/12_units.png)
 
@@ -25,19 +25,23 @@ The design is not signed off: the mutants stay open, 25 of 30 caught against a b
 | Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.2% branches; 25 of 30 (open) and 20 of 20 | [10](runs/10_closure.rst), a235ef0 |
 | DRC, LVS, slew, IR drop, power | specification limits | pass; IR drop 0.73% on VDD and 0.90% on VSS, power 79.9 mW; no pin over the slew limit | [13](runs/13_one_call_build.rst), clean build of 194aae2 |
 
-The table above is the 1.06 GHz grade's. The 1.15 GHz grade (`GRADE=fast`, below) has no final database yet; its figures come from run 16b, a clean build from an empty folder, up to its routing stage:
+The table above is the 1.06 GHz grade's. The 1.15 GHz grade (`GRADE=fast`, below) is not signed off either. In run 19, one call of `make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--record` built it from an empty folder on commit 2b35b26 in 4 h 7 min, and its sign-off run ended `SIGNOFF OPEN jxl_rf_fast (not signed off)` with only the mutants open. The call itself failed on one of the project's own checks: the grade's LEF abstract blocks up to 163.949 um where release 1.0's blocks up to 162.467 um (below).
 
 | Target, 1.15 GHz grade | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 870 ps, WNS >= 0 at sign-off; within -43 ps after the clock tree | placement -4.9 ps; clock tree -22.1 ps with hold buffers in (stage report; -31.3 ps in a separate session), which meets the checkpoint; routing stage -197.8 ps | [16](runs/16_net_weights.rst), 611b90c |
-| Throughput | at least 287.0 Mpixel/s | not run: the grade's sign-off is not made | |
-| SLVT share | at most 32% of cells | 0.5% placed, 1.1% after the clock tree | [16](runs/16_net_weights.rst), 611b90c |
-| Everything else | as for the 1.06 GHz grade | not run | |
+| Core clock, setup at SS with OCV | 870 ps, WNS >= 0 at sign-off; within -43 ps after the clock tree | +4.3 ps at sign-off, no endpoint misses; -22.1 ps after the clock tree with hold buffers in; -33.5 ps after routing, before the ECO | [19](runs/19_fast_clean_build.rst), clean build of 2b35b26 |
+| Hold at SS and FF | WNS >= 0 | +9.9 ps, shift mode at FF, the worst mode and corner | [19](runs/19_fast_clean_build.rst), 2b35b26 |
+| Throughput | at least 287.0 Mpixel/s | 287.4 Mpixel/s (bench `workload` at 870 ps) | [19](runs/19_fast_clean_build.rst), 2b35b26 |
+| SLVT share | at most 32% of cells | 1.6% of the final cells | [19](runs/19_fast_clean_build.rst), 2b35b26 |
+| DRC, LVS, slew, IR drop, power | specification limits | pass; IR drop 0.93% on VDD and 1.10% on VSS, power 86.2 mW; no pin over the slew limit | [19](runs/19_fast_clean_build.rst), 2b35b26 |
+| Same footprint as release 1.0 | LEF abstract equal in size, pins and blockages | size and pins equal; blockages reach 163.949 um against 162.467 um (fails) | [19](runs/19_fast_clean_build.rst), 2b35b26 |
+| Everything else | as for the 1.06 GHz grade | passes in the same sign-off run, but the mutants | [19](runs/19_fast_clean_build.rst), 2b35b26 |
 
 Closed:
 
 - Setup, hold, slew, port buffers, DRC, LVS, IR drop and power on the final database of the clean build of run 13, made by one call of `make signoff` from an empty folder.
 - The slew miss of run 11: the ECO splits every net of 32 loads or more within 35% of the slew limit before its second routing (plan, Routing and the ECO).
+- Setup, hold, slew, port buffers, DRC, LVS, IR drop, power and throughput of the 1.15 GHz grade on the final database of run 19, made by one call of `make signoff GRADE=fast` from an empty folder: setup from -197.8 ps after routing in run 16b to +4.3 ps at sign-off, with resistance-aware global routing keeping the leaf clock nets off M2 and M3 (run records 18 and 19).
 - The outline is fixed, and the floorplan check holds it to the frozen figures and the die-area goal.
 - The hand-off views are built by `make views` and read back by the tool that uses each.
 - In shift mode both resets are timed as the tester's inputs, with setup and hold.
@@ -47,11 +51,13 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or in its run record:
 
-- Mutants: 25 of 30 caught against a bar of 26, and 83.3% against 85% at a release (run record 10 lists the attempts).
+- Mutants: 25 of 30 caught against a bar of 26, and 83.3% against 85% at a release (run record 10 lists the attempts). The fast grade has the same RTL and bench, so the same draw and survivors, under its own row `jxl_rf_fast:mutants:all`.
 - Release 1.0 is not signed off (below).
 - The ECO's split step of the 1.06 GHz grade does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, which is the worst setup path at +11.0 ps (run record 13). The fast grade's ECO judges it (`eco_split_input_slack`); the 1.06 GHz grade keeps the released step, so that it rebuilds as released.
-- The 1.15 GHz grade is not closed. Its clean build of run 16b met the checkpoint of -43 ps at SS after the clock tree with -22.1 ps (run record 16; run 15a had -50.1 ps), the worst paths being the west inputs from `pix_in_valid` into `u_input`. Its routing stage repaired setup at global route to -37.9 ps on 17 endpoints (from `pix_in_valid` into `u_input` again), with 14.5% more placed wire than run 15a, since the timing-driven passes now weigh real slacks; its routing stage then ended at -197.8 ps at SS, on a reset path into `u_pass0_lines.pixel_strobe[1]` that the stage's own hold buffers lengthened behind a leaf net clocked 71 ps past the mean, which the ECO cannot recover (run record 16). No ECO or final database of the grade exists yet, and no sign-off or release 1.1 record. A wider port register step for those registers (commit 51d00ce) took the worst path from -31.3 to -13.6 ps in a timing session, but in a clock tree run (16c, stopped) its 38 ps limit took out the buffer on those registers' leaf net, so it has not yet helped in a build.
-- The scan chains carry 9,417 hold cells in the 1.06 GHz grade; their hops are short, and the cells come from the hold margin and from clock skew between neighbours (run record 15). No order by clock arrival is written.
+- The 1.15 GHz grade's abstract does not match release 1.0's: its blockage on every layer reaches 163.949 um, against 162.467 um, since 70 signal nets of the grade are routed in the band between the core's top edge (162.0 um) and the die's (164.16 um), across the tops of two SRAM columns (run record 19). A parent that routes in that band over the 1.06 GHz macro would short to them, so the grades do not yet drop into the same place. The fix, a routing keep-out over that band in the fast grade's routing, needs the routing stage and all after it again; it is not made.
+- The 1.15 GHz grade has no release record that passes: its release run fails on the mutants (below, Release 1.1).
+- The ECO stage's report line after the edits read -5,805.4 ps of setup in run 19's session, while a separate session on the stage's saved database read +5.2 ps (run record 19); the cause of the in-session figure was not traced.
+- The scan chains carry 9,417 hold cells in the 1.06 GHz grade (run record 15) and 9,238 after the clock tree in the fast grade (run record 19). The chains are stitched by placement, and over 99.7% of their hops are 20 um long or less, so no placement order removes those cells: they come from the hold margin and from clock skew between neighbours. No order by clock arrival is written.
 - The timing-driven global placement of the 1.06 GHz grade weighs its nets by a worst slack of -5 ns, that of the eight APB inputs that load no cell, so, going by the placer's options and its log, its real paths get little extra weight (run record 16). The grade keeps it, so that it rebuilds as released; the fast grade leaves those inputs untimed during global placement.
 - The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO). A metal-only change after release would not keep the frozen wires.
 
