@@ -136,3 +136,17 @@ The own-checks target ran fanout and Vt (pass), four-state simulation (pass, 200
 The failure stopped the target before the floorplan check, the final Vt check and the scan shift simulation; these three were run by hand afterwards with the same commands on the same database and passed (``FLOORPLAN CHECK PASSED``; ``check_vt: PASS``, 1.6% SLVT; ``scan_shift: PASS, 8 chains, 11450 flops``, 2,069 shift cycles).
 
 The abstract's size and pins equal the 1.06 GHz grade's, but its blockage on every layer reaches y = 163.949 um, against 162.467 um in release 1.0's abstract (``write_abstract_lef -bloat_occupied_layers`` blocks each layer up to the highest shape of the block). The final DEF has signal wires of 70 nets on M2 to M7 above 162.467 um, up to a centre line at 163.935 um, in the band between the core's top edge (162.0 um) and the die's (164.16 um), between x = 31.4 and 119.4 um, across the tops of the two SRAM columns there; release 1.0's blockage ends 0.467 um above the core's edge. A parent that routes in that band over a 1.06 GHz macro would short to the fast grade's wires there, so the two grades do not drop into the same place, as the plan asks. The fix is a routing blockage on the signal layers above 162.467 um in the fast grade's routing, so that its wires keep within the released envelope; it needs the routing stage and everything after it again, and is not made in this run.
+
+A keep-out at global route
+--------------------------
+
+A timing session on this run's clock tree database ran the routing stage's resistance-aware global route again (4 threads) with a region adjustment of 1.0 on M2 to M7 over the band from 162.467 um to the die's top edge (``set_global_routing_region_adjustment``). It ended with no overflow after 31 extra iterations (the stage's own route: 11), 958,930 um of wire (+1.7%), and -39.3 ps setup at SS and +9.2 ps hold at FF before repair (the stage: -38.9 and +10.2 ps). No guide lies wholly in the band, but the highest guide edge is at 163.02 um, against 164.16 um in the routed database of this run, where 496 guides reach above 162.467 um. Guides that still reach into the band let the detailed router lay wire there, so a keep-out that holds needs a hard blockage in detailed routing too. Neither is in the flow yet.
+
+Release record
+--------------
+
+``signoff run signoff/jxl_rf_fast.toml --release -j 8`` on this run's final database, on commit 94cdb86, which holds the grade's figures in ``runs/signoff.csv``, took 1,833 s and ended::
+
+    SIGNOFF FAIL jxl_rf_fast (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record comparison passed on all 17 figures.

@@ -55,7 +55,7 @@ Open, each with its figure in `signoff/pending` or in its run record:
 - Release 1.0 is not signed off (below).
 - The ECO's split step of the 1.06 GHz grade does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, which is the worst setup path at +11.0 ps (run record 13). The fast grade's ECO judges it (`eco_split_input_slack`); the 1.06 GHz grade keeps the released step, so that it rebuilds as released.
 - The 1.15 GHz grade's abstract does not match release 1.0's: its blockage on every layer reaches 163.949 um, against 162.467 um, since 70 signal nets of the grade are routed in the band between the core's top edge (162.0 um) and the die's (164.16 um), across the tops of two SRAM columns (run record 19). A parent that routes in that band over the 1.06 GHz macro would short to them, so the grades do not yet drop into the same place. The fix, a routing keep-out over that band in the fast grade's routing, needs the routing stage and all after it again; it is not made.
-- The 1.15 GHz grade has no release record that passes: its release run fails on the mutants (below, Release 1.1).
+- Release 1.1 is recorded but not signed off: its release run fails on the mutants (below).
 - The ECO stage's report line after the edits read -5,805.4 ps of setup in run 19's session, while a separate session on the stage's saved database read +5.2 ps (run record 19); the cause of the in-session figure was not traced.
 - The scan chains carry 9,417 hold cells in the 1.06 GHz grade (run record 15) and 9,238 after the clock tree in the fast grade (run record 19). The chains are stitched by placement, and over 99.7% of their hops are 20 um long or less, so no placement order removes those cells: they come from the hold margin and from clock skew between neighbours. No order by clock arrival is written.
 - The timing-driven global placement of the 1.06 GHz grade weighs its nets by a worst slack of -5 ns, that of the eight APB inputs that load no cell, so, going by the placer's options and its log, its real paths get little extra weight (run record 16). The grade keeps it, so that it rebuilds as released; the fast grade leaves those inputs untimed during global placement.
@@ -70,6 +70,30 @@ Release 1.0 is recorded but not signed off.
 - `signoff run --release -j 8` on that database, on commit fa898ce with the renewed record, took about 40 minutes and ended `SIGNOFF FAIL jxl_rf (not signed off): 28 passed; failed: mutants`. Every other check passed, the record comparison among them.
 - Open: the mutants, 83.3% (25 of 30) against the release bar of 85%. The survivors are 5, 9, 11, 19 and 21, with their causes in `signoff/pending`; run record 10 gives the attempts to catch them. The other open items above also stand.
 - `make signoff` on a clean checkout rebuilds the released design: run 13 did so in one call from an empty folder, in 5 h 20 min at 8 threads, and repeated run 12. Run 17 did so again on commit 25f1c64, after the speed grades were added, in two calls of the same command (the first was ended with its session during the ECO), and repeated run 13 stage for stage; a build of commit ad1fca1 to the clock tree also equals run 13 (run record 17).
+
+## Release 1.1
+
+Release 1.1 adds the 1.15 GHz grade, `jxl_rf_fast`, of the same RTL, outline and pins as release 1.0. It is recorded but not signed off.
+
+- Commit: 2b35b26 for the RTL, constraints and flow of the 1.15 GHz grade. The 1.06 GHz grade was last rebuilt in full on commit 25f1c64 and to the clock tree on ad1fca1, both equal to release 1.0 (run record 17); the flow changes after ad1fca1 are comments and settings that stay off for that grade, and it has not been rebuilt on 2b35b26.
+- Database: the final database of run 19, one call of `make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--record` from an empty folder (run record 19).
+- `signoff run signoff/jxl_rf_fast.toml --release -j 8` on that database, on commit 94cdb86 with the grade's figures in `runs/signoff.csv`, took 1,833 s and ended `SIGNOFF FAIL jxl_rf_fast (not signed off): 28 passed; failed: mutants`. Every other check passed, the record comparison among them (17 of 17 figures).
+
+| Target, release 1.1 | 1.06 GHz grade | 1.15 GHz grade |
+|---|---|---|
+| `clk` | 943 ps | 870 ps |
+| Setup WNS at SS | +11.0 ps | +4.3 ps |
+| Hold WNS, worst mode and corner | +8.6 ps | +9.9 ps |
+| Throughput | 265.15 Mpixel/s | 287.4 Mpixel/s |
+| Power, bench workload | 79.9 mW | 86.2 mW |
+| IR drop, VDD / VSS | 0.73% / 0.90% | 0.93% / 1.10% |
+| SLVT share | 0.7% | 1.6% |
+| Run, commit | [13](runs/13_one_call_build.rst), 194aae2 | [19](runs/19_fast_clean_build.rst), 2b35b26 |
+
+Open items of release 1.1, each with its best figure and cause:
+
+- Mutants, both grades: 25 of 30 caught, 83.3% against the release bar of 85%. The survivors 5, 9, 11, 19 and 21 changed no port in any case tried; their causes are in `signoff/pending`, and run record 10 gives the attempts.
+- The fast grade's abstract: blockages up to 163.949 um against release 1.0's 162.467 um, from 70 signal nets routed above the core's top edge over two SRAM columns, so the grades do not yet drop into the same place (run record 19). A keep-out over that band at global route alone left guides up to 163.02 um, so detailed routing needs a hard keep-out as well; not yet built.
 
 ## Documents
 
