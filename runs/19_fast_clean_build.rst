@@ -31,6 +31,8 @@ Scan hops
 
 ``scripts/scan_hops.py`` on the clock tree stage's database counted 11,442 hops in 8 chains and 9,238 hold cells on them (9,236 BUFx2 RVT), on 7,263 hops. 11,413 hops are 20 um long or less and carry 9,219 of the cells; none is longer than 90.3 um, and the 29 hops over 20 um carry 19 cells. The chains are ordered by placement (``flow/scan_stitch.tcl`` stitches by location after global placement), so, as in the 1.06 GHz grade (run record 15), the hold cells do not come from the hops' length and no placement order removes them: they come from the hold margin of the repair and the clock skew between neighbouring flops. Cells per hop: 0 on 4,179 hops, 1 on 5,947, 2 on 878, 3 on 296, 4 on 81, 5 on 43, 6 on 18.
 
+On the final database the same script counts 9,266 cells on 7,273 hops; the 29 hops over 20 um carry 21 of them, and no hop carries more than 6.
+
 Routing
 -------
 
