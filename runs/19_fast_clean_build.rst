@@ -144,6 +144,8 @@ A keep-out at global route
 
 A timing session on this run's clock tree database ran the routing stage's resistance-aware global route again (4 threads) with a region adjustment of 1.0 on M2 to M7 over the band from 162.467 um to the die's top edge (``set_global_routing_region_adjustment``). It ended with no overflow after 31 extra iterations (the stage's own route: 11), 958,930 um of wire (+1.7%), and -39.3 ps setup at SS and +9.2 ps hold at FF before repair (the stage: -38.9 and +10.2 ps). No guide lies wholly in the band, but the highest guide edge is at 163.02 um, against 164.16 um in the routed database of this run, where 496 guides reach above 162.467 um. Guides that still reach into the band let the detailed router lay wire there, so a keep-out that holds needs a hard blockage in detailed routing too. Neither is in the flow yet.
 
+The abstract's blockage is the block's bounding box (``dbBlock getBBox``): a fresh session on the final database reads ``0 0 259038 163949`` and writes the same rectangle into every layer's blockage. The bounding box takes in routing obstructions too: with a test obstruction on M3 over the band, the abstract blocked every layer up to 164.16 um, and it still did after the obstruction was destroyed in the same session, since the box is not shrunk again there. A hard keep-out in detailed routing must therefore be taken out of the database before the views are written, in a session of its own; and for the abstract to equal the release's, the highest shape must end at 162.467 um, as release 1.0's does, so the keep-out would start above the last track whose wire ends there.
+
 Release record
 --------------
 
