@@ -100,6 +100,87 @@ proc open_stage {previous} {
     set_timing_derate -cell_delay -late 1.10 [get_lib_cells */$sram_master]
 }
 
+# KEEP-OUT ABOVE THE CORE
+# Routing obstructions on every signal layer over the band from the given height in um to
+# the die's top edge, across the die's width. The global and the detailed router both keep
+# out of them.
+proc top_keepout_create {keepout} {
+    global signal_layers
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set unit [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set low [[$tech findLayer [lindex $signal_layers 0]] getRoutingLevel]
+    set high [[$tech findLayer [lindex $signal_layers 1]] getRoutingLevel]
+    set y [expr {round($keepout * $unit)}]
+    if {$y <= [[$block getCoreArea] yMax] || $y >= [$die yMax]} {
+        error "top_keepout_create: $keepout um is not between the core's top edge and the die's"
+    }
+    set count 0
+    foreach layer [$tech getLayers] {
+        set level [$layer getRoutingLevel]
+        if {$level >= $low && $level <= $high} {
+            odb::dbObstruction_create $block $layer [$die xMin] $y [$die xMax] [$die yMax]
+            incr count
+        }
+    }
+    puts [format "top keep-out: %d layers blocked from %.3f um to the die's top edge" $count $keepout]
+}
+
+# Takes the keep-out's obstructions out again: every obstruction that lies wholly above the
+# given height. Fails where none is found.
+proc top_keepout_remove {keepout} {
+    set block [ord::get_db_block]
+    set y [expr {round($keepout * [$block getDbUnitsPerMicron])}]
+    set count 0
+    foreach obstruction [$block getObstructions] {
+        if {[[$obstruction getBBox] yMin] >= $y} {
+            odb::dbObstruction_destroy $obstruction
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "top_keepout_remove: no obstruction above $keepout um"
+    }
+    puts [format "top keep-out: %d obstructions taken out" $count]
+}
+
+# Sets the blockages of a LEF abstract written with -bloat_occupied_layers to reach the
+# given height in um instead of the block's bounding box. Fails where the bounding box
+# ends above that height or where the abstract has no blockage rectangle.
+proc abstract_blockage_top {lef top} {
+    set block [ord::get_db_block]
+    set unit [$block getDbUnitsPerMicron]
+    set box [$block getBBox]
+    if {[$box yMax] > round($top * $unit)} {
+        error [format "abstract_blockage_top: the block reaches %.3f um, above %s um" [expr {[$box yMax] / double($unit)}] $top]
+    }
+    set channel [open $lef]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set out {}
+    set inside 0
+    set count 0
+    foreach line $lines {
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set inside 1
+        } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+            set inside 0
+        } elseif {$inside && [regexp {^(\s*RECT\s+\S+\s+\S+\s+\S+\s+)\S+(\s*;\s*)$} $line -> head tail]} {
+            set line "$head$top$tail"
+            incr count
+        }
+        lappend out $line
+    }
+    if {$count == 0} {
+        error "abstract_blockage_top: no blockage rectangle in $lef"
+    }
+    set channel [open $lef w]
+    puts -nonewline $channel [join $out "\n"]
+    close $channel
+    puts [format "abstract blockages: %d rectangles up to %s um; the block reaches %.3f um" $count $top [expr {[$box yMax] / double($unit)}]]
+}
+
 proc save_stage {stage} {
     global build top
     file mkdir $build/$stage

@@ -66,6 +66,10 @@ set congestion_iterations 100
 # Resistance-aware layer assignment (global_route -resistance_aware): off for the 1.06 GHz
 # grade, as released.
 set route_resistance_aware 0
+# Keep-out over the band between the core's top edge and the die's: the height in um from
+# which no signal wire may run, up to the die's top edge, in the routing stage and the ECO.
+# Empty: none, as released for the 1.06 GHz grade. The finish stage takes it out again.
+set route_top_keepout ""
 
 # DETAILED ROUTE
 set route_end_iteration 64
@@ -91,6 +95,11 @@ foreach flavor {L R SL} {
 }
 set gds_black_boxes fakeram.*
 set picture_width 800
+
+# VIEWS
+# The height in um to which the LEF abstract's blockages reach, in place of the block's
+# bounding box, which must end at or below it. Empty: the bounding box, as released.
+set views_blockage_top ""
 
 # GRADE
 # The fast grade's late settings (flow/grade_fast_late.tcl) follow the shared ones and

@@ -8,6 +8,10 @@ set out $build/final
 file mkdir $out
 
 # DATABASE, DEF AND NETLIST
+# The routing keep-out above the core is no part of the block.
+if {$route_top_keepout ne ""} {
+    top_keepout_remove $route_top_keepout
+}
 global_connect
 save_stage final
 write_def $out/${top}_final.def

@@ -8,6 +8,9 @@ set out $build/route
 file mkdir $out
 
 # GLOBAL ROUTE
+if {$route_top_keepout ne ""} {
+    top_keepout_create $route_top_keepout
+}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

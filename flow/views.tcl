@@ -18,6 +18,9 @@ file mkdir $out/work
 # GDS, LEF ABSTRACT, NETLIST AND SCAN CHAINS
 file copy -force $build/final/${top}.gds $out/${top}.gds
 write_abstract_lef -bloat_occupied_layers $out/${top}.lef
+if {$views_blockage_top ne ""} {
+    abstract_blockage_top $out/${top}.lef $views_blockage_top
+}
 file copy -force $build/final/${top}_final.v $out/${top}.v
 file copy -force $build/global_place/${top}_scan_chains.txt $out/${top}_scan_chains.txt
 

@@ -142,7 +142,9 @@ The abstract's size and pins equal the 1.06 GHz grade's, but its blockage on eve
 A keep-out at global route
 --------------------------
 
-A timing session on this run's clock tree database ran the routing stage's resistance-aware global route again (4 threads) with a region adjustment of 1.0 on M2 to M7 over the band from 162.467 um to the die's top edge (``set_global_routing_region_adjustment``). It ended with no overflow after 31 extra iterations (the stage's own route: 11), 958,930 um of wire (+1.7%), and -39.3 ps setup at SS and +9.2 ps hold at FF before repair (the stage: -38.9 and +10.2 ps). No guide lies wholly in the band, but the highest guide edge is at 163.02 um, against 164.16 um in the routed database of this run, where 496 guides reach above 162.467 um. Guides that still reach into the band let the detailed router lay wire there, so a keep-out that holds needs a hard blockage in detailed routing too. Neither is in the flow yet.
+A timing session on this run's clock tree database ran the routing stage's resistance-aware global route again (4 threads) with a region adjustment of 1.0 on M2 to M7 over the band from 162.467 um to the die's top edge (``set_global_routing_region_adjustment``). It ended with no overflow after 31 extra iterations (the stage's own route: 11), 958,930 um of wire (+1.7%), and -39.3 ps setup at SS and +9.2 ps hold at FF before repair (the stage: -38.9 and +10.2 ps). No guide lies wholly in the band, but the highest guide edge is at 163.02 um, against 164.16 um in the routed database of this run, where 496 guides reach above 162.467 um. Guides that still reach into the band let the detailed router lay wire there, so a keep-out that holds needs a hard blockage in detailed routing too.
+
+A second session on the same database put routing obstructions on M2 to M7 over the band instead (``top_keepout_create`` in ``flow/common.tcl``) and ran the same global route: no overflow after 10 extra iterations, 950,619 um of wire (+0.8%), -38.6 ps setup at SS and +10.0 ps hold at FF before repair, and the highest guide edge at 162.45 um, so no guide reaches into the band. ``top_keepout_remove`` then took the six obstructions out again. Detailed routing with them was not run.
 
 The abstract's blockage is the block's bounding box (``dbBlock getBBox``): a fresh session on the final database reads ``0 0 259038 163949`` and writes the same rectangle into every layer's blockage. The bounding box takes in routing obstructions too: with a test obstruction on M3 over the band, the abstract blocked every layer up to 164.16 um, and it still did after the obstruction was destroyed in the same session, since the box is not shrunk again there. A hard keep-out in detailed routing must therefore be taken out of the database before the views are written, in a session of its own; and for the abstract to equal the release's, the highest shape must end at 162.467 um, as release 1.0's does, so the keep-out would start above the last track whose wire ends there.
 
@@ -154,3 +156,8 @@ Release record
     SIGNOFF FAIL jxl_rf_fast (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The record comparison passed on all 17 figures.
+
+The fix in the flow
+-------------------
+
+The flow now has two settings of the fast grade, ``route_top_keepout`` and ``views_blockage_top``, both 162.467 um (``flow/grade_fast_late.tcl``; empty for the 1.06 GHz grade). The routing stage puts the obstructions above the core before its global route, so that they hold in its detailed routing and in the ECO's; the finish stage takes them out before it saves the final database, and the views stage, in a session of its own, writes the abstract's blockages up to 162.467 um and fails where the block's bounding box ends above that. On this run's final database the views step fails as it should (``the block reaches 163.949 um, above 162.467 um``), and with a height of 164.0 um it wrote 15 blockage rectangles up to 164.0 um, which the footprint script read. A build of the fast grade with the fix, from the routing stage on, has not been run.

@@ -54,7 +54,7 @@ Open, each with its figure in `signoff/pending` or in its run record:
 - Mutants: 25 of 30 caught against a bar of 26, and 83.3% against 85% at a release (run record 10 lists the attempts). The fast grade has the same RTL and bench, so the same draw and survivors, under its own row `jxl_rf_fast:mutants:all`.
 - Release 1.0 is not signed off (below).
 - The ECO's split step of the 1.06 GHz grade does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, which is the worst setup path at +11.0 ps (run record 13). The fast grade's ECO judges it (`eco_split_input_slack`); the 1.06 GHz grade keeps the released step, so that it rebuilds as released.
-- The 1.15 GHz grade's abstract does not match release 1.0's: its blockage on every layer reaches 163.949 um, against 162.467 um, since 70 signal nets of the grade are routed in the band between the core's top edge (162.0 um) and the die's (164.16 um), across the tops of two SRAM columns (run record 19). A parent that routes in that band over the 1.06 GHz macro would short to them, so the grades do not yet drop into the same place. The fix, a routing keep-out over that band in the fast grade's routing, needs the routing stage and all after it again; it is not made.
+- The 1.15 GHz grade's abstract does not match release 1.0's: its blockage on every layer reaches 163.949 um, against 162.467 um, since 70 signal nets of the grade are routed in the band between the core's top edge (162.0 um) and the die's (164.16 um), across the tops of two SRAM columns (run record 19). A parent that routes in that band over the 1.06 GHz macro would short to them, so the grades do not yet drop into the same place. The flow now keeps the fast grade's routing out of that band and writes its abstract's blockages to release 1.0's height (`route_top_keepout`, `views_blockage_top`); at global route on run 19's clock tree database no guide reached the band, with no overflow and 0.8% more wire, but no build with it has been routed yet (run record 19).
 - Release 1.1 is recorded but not signed off: its release run fails on the mutants (below).
 - The ECO stage's report line after the edits read -5,805.4 ps of setup in run 19's session, while a separate session on the stage's saved database read +5.2 ps (run record 19); the cause of the in-session figure was not traced.
 - The scan chains carry 9,417 hold cells in the 1.06 GHz grade (run record 15) and 9,238 after the clock tree in the fast grade (run record 19). The chains are stitched by placement, and over 99.7% of their hops are 20 um long or less, so no placement order removes those cells: they come from the hold margin and from clock skew between neighbours. No order by clock arrival is written.
@@ -93,7 +93,7 @@ Release 1.1 adds the 1.15 GHz grade, `jxl_rf_fast`, of the same RTL, outline and
 Open items of release 1.1, each with its best figure and cause:
 
 - Mutants, both grades: 25 of 30 caught, 83.3% against the release bar of 85%. The survivors 5, 9, 11, 19 and 21 changed no port in any case tried; their causes are in `signoff/pending`, and run record 10 gives the attempts.
-- The fast grade's abstract: blockages up to 163.949 um against release 1.0's 162.467 um, from 70 signal nets routed above the core's top edge over two SRAM columns, so the grades do not yet drop into the same place (run record 19). A keep-out over that band at global route alone left guides up to 163.02 um, so detailed routing needs a hard keep-out as well; not yet built.
+- The fast grade's abstract: blockages up to 163.949 um against release 1.0's 162.467 um, from 70 signal nets routed above the core's top edge over two SRAM columns, so the grades do not yet drop into the same place (run record 19). The flow's keep-out for it has been run to global route only (run record 19).
 
 ## Documents
 
