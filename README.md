@@ -76,6 +76,7 @@ Release 1.0 is recorded but not signed off.
 Release 1.1 adds the 1.15 GHz grade, `jxl_rf_fast`, of the same RTL, outline and pins as release 1.0. It is recorded but not signed off.
 
 - Commit: 2b35b26 for the RTL, constraints and flow of the 1.15 GHz grade. The 1.06 GHz grade was last rebuilt in full on commit 25f1c64 and to the clock tree on ad1fca1, both equal to release 1.0 (run record 17); the flow changes after ad1fca1 are comments and settings that stay off for that grade, and it has not been rebuilt on 2b35b26.
+- Commit 0a23105, after it, adds the fast grade's routing keep-out above the core and the abstract's blockage height (open items below), so a build of the fast grade on later commits is not release 1.1's database; none has been built yet.
 - Database: the final database of run 19, one call of `make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--record` from an empty folder (run record 19).
 - `signoff run signoff/jxl_rf_fast.toml --release -j 8` on that database, on commit 94cdb86 with the grade's figures in `runs/signoff.csv`, took 1,833 s and ended `SIGNOFF FAIL jxl_rf_fast (not signed off): 28 passed; failed: mutants`. Every other check passed, the record comparison among them (17 of 17 figures).
 
