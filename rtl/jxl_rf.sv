@@ -65,6 +65,9 @@ module jxl_rf #(
   logic shadow_valid;
   logic busy;
   logic protocol_error;
+  logic error_clear;
+  logic error_clear_pending;
+  logic error_clear_core;
 
   rf_apb_regs u_apb_regs (
     .pclk                (apb_pclk),
@@ -80,23 +83,28 @@ module jxl_rf #(
     .config_value        (apb_config),
     .apply               (apply),
     .apply_pending       (apply_pending),
+    .error_clear         (error_clear),
+    .error_clear_pending (error_clear_pending),
     .busy_core           (busy),
     .shadow_valid_core   (shadow_valid),
     .protocol_error_core (protocol_error)
   );
 
   rf_cfg_cdc u_cfg_cdc (
-    .pclk          (apb_pclk),
-    .apb_rst_n     (apb_reset_n),
-    .apply         (apply),
-    .config_value  (apb_config),
-    .apply_pending (apply_pending),
-    .clk           (clk),
-    .core_rst_n    (core_reset_n),
-    .apply_request (apply_request),
-    .apply_take    (apply_take),
-    .shadow        (shadow),
-    .shadow_valid  (shadow_valid)
+    .pclk                (apb_pclk),
+    .apb_rst_n           (apb_reset_n),
+    .apply               (apply),
+    .config_value        (apb_config),
+    .apply_pending       (apply_pending),
+    .error_clear         (error_clear),
+    .error_clear_pending (error_clear_pending),
+    .clk                 (clk),
+    .core_rst_n          (core_reset_n),
+    .apply_request       (apply_request),
+    .apply_take          (apply_take),
+    .shadow              (shadow),
+    .shadow_valid        (shadow_valid),
+    .error_clear_core    (error_clear_core)
   );
 
   // CONTROL
@@ -140,6 +148,7 @@ module jxl_rf #(
     .fifo_write        (fifo_write),
     .apply_request     (apply_request),
     .apply_take        (apply_take),
+    .error_clear       (error_clear_core),
     .busy              (busy),
     .protocol_error    (protocol_error)
   );

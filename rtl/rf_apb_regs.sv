@@ -15,6 +15,8 @@ module rf_apb_regs
   output config_t     config_value,
   output logic        apply,
   input  logic        apply_pending,
+  output logic        error_clear,
+  input  logic        error_clear_pending,
   input  logic        busy_core,
   input  logic        shadow_valid_core,
   input  logic        protocol_error_core
@@ -98,11 +100,10 @@ module rf_apb_regs
         // apply reads 0
       end
       ADDR_STATUS: begin
-        writable = 1'b0;
         read_value[0] = busy;
         read_value[1] = apply_pending;
         read_value[2] = shadow_valid;
-        read_value[3] = protocol_error;
+        read_value[3] = protocol_error & ~error_clear_pending;
       end
       ADDR_STRIP: begin
         read_value[8:0] = config_value.width;
@@ -141,7 +142,8 @@ module rf_apb_regs
 
   assign width_invalid = (word_addr == ADDR_STRIP) & ((pwdata[8:0] < 9'(MIN_WIDTH)) | (pwdata[8:0] > 9'(MAX_WIDTH)));
 
-  assign write_error = ~writable | apply_pending | width_invalid;
+  // STATUS takes its write-1-to-clear at any time, the other registers not while an apply is pending
+  assign write_error = ~writable | (apply_pending & (word_addr != ADDR_STATUS)) | width_invalid;
 
   assign error = ~mapped | (pwrite & write_error);
 
@@ -207,7 +209,17 @@ module rf_apb_regs
     end
   end
 
-  // APPLY
-  assign apply = write & (word_addr == ADDR_CONTROL) & pwdata[0];
+  // APPLY AND ERROR CLEAR STROBES
+  // The strobes are registered because write passes through the asynchronously asserted
+  // reset. The crossing's transfer copy and request flops then see one enable value at an edge.
+  always_ff @(posedge pclk) begin
+    if (!rst_n) begin
+      apply <= 1'b0;
+      error_clear <= 1'b0;
+    end else begin
+      apply <= write & (word_addr == ADDR_CONTROL) & pwdata[0];
+      error_clear <= write & (word_addr == ADDR_STATUS) & pwdata[3];
+    end
+  end
 
 endmodule

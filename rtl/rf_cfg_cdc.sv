@@ -7,12 +7,15 @@ module rf_cfg_cdc
   input  logic    apply,
   input  config_t config_value,
   output logic    apply_pending,
+  input  logic    error_clear,
+  output logic    error_clear_pending,
   input  logic    clk,
   input  logic    core_rst_n,
   output logic    apply_request,
   input  logic    apply_take,
   output config_t shadow,
-  output logic    shadow_valid
+  output logic    shadow_valid,
+  output logic    error_clear_core
 );
 
   // Reset values in the field order of config_t
@@ -35,7 +38,8 @@ module rf_cfg_cdc
   logic acknowledge_pclk;
 
   // The transfer copy has no reset, so an APB reset withdraws the request but never
-  // changes a copy that the core may be taking.
+  // changes a copy that the core may be taking. apply comes from a flop, so every bit of the
+  // copy loads at the same edge even when the APB reset asserts close to it.
   always_ff @(posedge pclk) begin
     if (apply) begin
       transfer <= config_value;
@@ -61,7 +65,7 @@ module rf_cfg_cdc
     .q    (acknowledge_pclk)
   );
 
-  assign apply_pending = request | acknowledge_pclk;
+  assign apply_pending = apply | request | acknowledge_pclk;
 
   // CORE SIDE
   logic request_core;
@@ -107,5 +111,42 @@ module rf_cfg_cdc
       acknowledge <= 1'b0;
     end
   end
+
+  // ERROR CLEAR
+  // The core holds protocol_error at 0 while it sees the request, and the synchronized request
+  // is the acknowledge. A clear written during the return phase waits in clear_again.
+  logic clear_request;
+  logic clear_again;
+  logic clear_acknowledge_pclk;
+
+  always_ff @(posedge pclk) begin
+    if (!apb_rst_n) begin
+      clear_request <= 1'b0;
+      clear_again <= 1'b0;
+    end else if (clear_request) begin
+      clear_request <= ~clear_acknowledge_pclk;
+    end else if (clear_acknowledge_pclk) begin
+      clear_again <= clear_again | error_clear;
+    end else begin
+      clear_request <= error_clear | clear_again;
+      clear_again <= 1'b0;
+    end
+  end
+
+  rf_sync u_sync_clear_request (
+    .clk  (clk),
+    .rst_n(core_rst_n),
+    .d    (clear_request),
+    .q    (error_clear_core)
+  );
+
+  rf_sync u_sync_clear_acknowledge (
+    .clk  (pclk),
+    .rst_n(apb_rst_n),
+    .d    (error_clear_core),
+    .q    (clear_acknowledge_pclk)
+  );
+
+  assign error_clear_pending = error_clear | clear_request | clear_again | clear_acknowledge_pclk;
 
 endmodule

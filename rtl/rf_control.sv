@@ -30,6 +30,7 @@ module rf_control #(
 
   input  logic apply_request,
   output logic apply_take,
+  input  logic error_clear,
 
   output logic busy,
   output logic protocol_error
@@ -58,6 +59,13 @@ module rf_control #(
 
   assign core_reset_n = reset_sync_n && (hold_done || test_mode);
 
+  // run and the apply take enable registers that the APB side reads, so they take the end of
+  // the hold from flops alone and not through the asynchronously asserted reset. In the first
+  // cycle of a reset hold_done is still 1, and the reset terms of those registers win.
+  logic core_ready;
+
+  assign core_ready = hold_done || test_mode;
+
   // SLOT PHASE
   logic [PHASE_BITS-1:0] phase;
   logic [PHASE_BITS-1:0] phase_next;
@@ -69,7 +77,7 @@ module rf_control #(
 
   assign decision = phase == LAST_PHASE;
   assign slot_ending = running && decision;
-  assign run = decision && core_reset_n && room_q && position_ready;
+  assign run = decision && core_ready && room_q && position_ready;
 
   always_comb begin
     if (!core_reset_n)
@@ -156,11 +164,15 @@ module rf_control #(
   end
 
   // APPLY
-  assign apply_take = decision && core_reset_n && apply_request && idle_for_apply
+  assign apply_take = decision && core_ready && apply_request && idle_for_apply
                    && pipeline_count == '0 && fifo_count == '0;
 
+  // PROTOCOL ERROR
+  // Sticky until software clears it through STATUS or rst_n asserts
   always_ff @(posedge clk) begin
-    if (!core_reset_n || apply_take)
+    if (!core_reset_n)
+      protocol_error <= 1'b0;
+    else if (error_clear)
       protocol_error <= 1'b0;
     else if (strip_error)
       protocol_error <= 1'b1;

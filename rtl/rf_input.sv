@@ -158,9 +158,9 @@ module rf_input (
   // BANK USE
   // Real pixels inside the pipeline for each sigma bank, counted until they are written to the
   // FIFO. A new strip takes the next bank, so it waits, with flush rows, while a pixel of that
-  // bank is still inside. This happens only after a strip shorter than 8 rows. With strips of
-  // 8 rows or more a bank comes round again no sooner than 10 rows later, which is more than
-  // the lag of pass 2.
+  // bank is still inside. At N = 3 only a strip shorter than 8 rows makes the next one wait.
+  // At N = 6 pass 2 lags more slots, and a strip whose last block row is one row high also
+  // makes the next strip wait (one flush row at W = 16).
   localparam int COUNT_BITS = 12;
 
   logic [2:0][COUNT_BITS-1:0] bank_count;
