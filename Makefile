@@ -71,7 +71,7 @@ ECO_VT_STAMP := $(BUILD)/eco_vt/.stamp.$(ECO_VT_KEY)
 FINISH_STAMP := $(BUILD)/final/.stamp.$(FINISH_KEY)
 VIEWS_STAMP := $(BUILD)/views/.stamp.$(VIEWS_KEY)
 
-.PHONY: lef-footprint print-clk-period grades clock-figures worst-paths exception-cover signoff-run own-checks synth floorplan pdn global-place ci-global-place place cts route eco eco-vt finish views signoff test test-rtl checks scan-shift four-state latency-note vectors
+.PHONY: lef-footprint print-clk-period grades clock-figures worst-paths exception-cover signoff-run own-checks synth floorplan pdn global-place ci-global-place place cts route eco eco-vt finish views signoff test test-rtl checks scan-shift four-state reset-paths latency-note vectors
 
 # A command whose time in seconds is printed after it, for the logs of CI and of make signoff.
 timed = @start=$$(date +%s); $(1); status=$$?; echo "time: $(2) $$(( $$(date +%s) - start )) s"; exit $$status
@@ -177,6 +177,7 @@ CI_GLOBAL_PLACE_DB := $(BUILD)/ci_global_place/jxl_rf_ci_global_place.odb
 test:
 	mkdir -p build/signoff
 	$(call timed,python3 scripts/check_grades.py,grade check)
+	$(call timed,$(MAKE) reset-paths,reset path check)
 	$(call timed,$(MAKE) -j2 test-rtl ci-global-place,rtl checks beside the flow to global placement)
 	$(call timed,signoff run $(CONFIG) --early $(CI_GLOBAL_PLACE_DB) --out build/signoff/early_$(NAME),signoff early)
 	$(call timed,DB=$(CI_GLOBAL_PLACE_DB) PLACEMENT=global openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl,floorplan check)
@@ -198,6 +199,11 @@ scan-shift: $(CTS_STAMP)
 
 four-state: $(SYNTH_STAMP)
 	python3 scripts/four_state.py
+
+# No register without reset, and none that the other clock domain reads, may take a value
+# through an asynchronously asserted reset other than by its own reset term.
+reset-paths:
+	python3 scripts/check_reset_paths.py --out $(BUILD)/reset_paths
 
 latency-note:
 	python3 scripts/latency_note.py
@@ -244,7 +250,7 @@ signoff-run: $(FINISH_STAMP)
 	$(call timed,signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) --out build/signoff/$(NAME),signoff run)
 
 own-checks: $(VIEWS_STAMP)
-	$(call timed,$(MAKE) -j4 checks four-state latency-note clock-figures worst-paths exception-cover lef-footprint,own checks)
+	$(call timed,$(MAKE) -j4 checks four-state reset-paths latency-note clock-figures worst-paths exception-cover lef-footprint,own checks)
 	openroad -exit -threads $(THREADS) scripts/check_floorplan.tcl
 	DB=$(BUILD)/final/jxl_rf_final.odb openroad -exit scripts/check_vt.tcl
 	python3 scripts/scan_shift.py --database $(BUILD)/final/jxl_rf_final.odb

@@ -59,6 +59,13 @@ module rf_input (
   assign accept = pix_in_valid && pix_in_ready;
   assign consume = run && take_pixel;
 
+  // The input register and the slot request use the ungated handshake, because the input
+  // register has no reset and a load enable through the asynchronously asserted reset could
+  // tear it. At a reset the pixel it loads is dropped with in_full.
+  logic capture;
+
+  assign capture = pix_in_valid && ready_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       in_full <= 1'b0;
@@ -67,7 +74,7 @@ module rf_input (
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (capture) begin
       in_data <= pix_in_data;
       in_sigma <= pix_in_sigma;
       in_last <= pix_in_last;
@@ -192,7 +199,7 @@ module rf_input (
   // Between strips a waiting pixel starts the next strip. Otherwise a flush row runs while
   // accepted pixels are inside, unless a pixel is being taken in this very cycle.
   assign position_ready = take_pixel || mode == MODE_PAD || mode == MODE_FLUSH
-                       || (mode == MODE_IDLE && !take_pixel && flush_needed && !accept);
+                       || (mode == MODE_IDLE && !take_pixel && flush_needed && !capture);
   assign idle_for_apply = mode == MODE_IDLE && !in_full && !ready_q;
 
   // SIGMA SAMPLING

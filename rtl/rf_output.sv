@@ -26,7 +26,10 @@ module rf_output (
 
   // The reset is asserted asynchronously, so no pixel leaves in the cycle in which rst_n falls
   assign pix_out_valid = head_valid && rst_n;
-  assign pop = pix_out_valid && pix_out_ready;
+
+  // The FIFO moves on the ungated valid, because its data registers have no reset and a load
+  // enable through the asynchronously asserted reset could tear them. A reset drops them anyway.
+  assign pop = head_valid && pix_out_ready;
   assign head_free = !head_valid || pop;
   assign take_store = head_free && store_count != '0;
   assign bypass = head_free && store_count == '0 && write;
