@@ -45,7 +45,7 @@
       "+test=skip_border",
       "+test=saturate",
       "+test=apply",
-      "+test=last",
+      "+test=protocol_error +case=last",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=sigma16",

@@ -114,6 +114,7 @@ module jxl_rf_tb;
   logic [47:0] out_words [MAX_PIXELS + 1];
 
   string test_name;
+  string case_name;
   string pace_name;
   int strip_total;
   int pixel_total;
@@ -229,7 +230,7 @@ module jxl_rf_tb;
       out_words[i] = '1;
     end
 
-    path = {"tests/cases/", test_name};
+    path = {"tests/cases/", case_name};
     $readmemh({path, ".cfg"}, config_words);
     $readmemh({path, ".in"}, in_words);
     $readmemh({path, ".out"}, out_words);
@@ -499,9 +500,7 @@ module jxl_rf_tb;
     apb_write(ADDRESS_CONTROL, 32'h1, 1'b0);
   endtask
 
-  // Polls until the core has taken the apply, then until the status bits that follow the load arrive
-  task automatic wait_apply_taken();
-    logic [31:0] status;
+  task automatic wait_apply_pending_clear(output logic [31:0] status);
     int polls;
 
     polls = 0;
@@ -512,17 +511,29 @@ module jxl_rf_tb;
         abandon("STATUS.apply_pending did not clear");
       end
     end while (status[STATUS_APPLY_PENDING]);
+  endtask
+
+  // Polls until the core has taken the apply, then until shadow_valid follows the load.
+  // protocol_error keeps its value through an apply.
+  task automatic wait_apply_taken();
+    logic [31:0] status;
+    int polls;
+
+    wait_apply_pending_clear(status);
 
     polls = 0;
-    while (!status[STATUS_SHADOW_VALID] || status[STATUS_PROTOCOL_ERROR]) begin
+    while (!status[STATUS_SHADOW_VALID]) begin
       apb_read(ADDRESS_STATUS, status, 1'b0);
       polls++;
       if (polls > 8) begin
-        fail($sformatf("STATUS %08h after an apply was taken: shadow_valid 1 and protocol_error 0 expected", status));
+        fail($sformatf("STATUS %08h after an apply was taken: shadow_valid 1 expected", status));
         break;
       end
     end
-    protocol_error_expected = 1'b0;
+    if (status[STATUS_PROTOCOL_ERROR] !== protocol_error_expected) begin
+      fail($sformatf("STATUS %08h after an apply was taken: protocol_error %0d expected",
+                     status, protocol_error_expected));
+    end
   endtask
 
   task automatic apply_strip_config(input int strip);
@@ -658,7 +669,7 @@ module jxl_rf_tb;
     apb_expect(ADDRESS_STRIP, 32'h0000_0100);
 
     // STATUS and CONTROL
-    apb_write(ADDRESS_STATUS, 32'hF, 1'b1);
+    apb_write(ADDRESS_STATUS, 32'hF, 1'b0);
     expect_status(1'b0, 1'b0, 1'b0, 1'b0);
     apb_expect(ADDRESS_CONTROL, 32'h0);
 
@@ -698,7 +709,8 @@ module jxl_rf_tb;
         write_apply();
         expect_status(1'b1, 1'b1, 1'b1, 1'b0);
 
-        // Rejected while pending
+        // Rejected while pending, except a STATUS write
+        apb_write(ADDRESS_STATUS, 32'h0000_000F, 1'b0);
         apb_write(ADDRESS_EPF_SKIP, 32'h0000_0001, 1'b1);
         apb_expect(ADDRESS_EPF_SKIP, strip_config[1][10] & CONFIG_MASK[10]);
         apb_write(ADDRESS_STRIP, 32'h0000_0020, 1'b1);
@@ -744,6 +756,108 @@ module jxl_rf_tb;
         wait_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, "protocol_error not set after strip A");
       end
     join
+  endtask
+
+  // RUN PROTOCOL_ERROR
+  // A ends off column W-1 while the apply written during A is pending, so the core takes that apply
+  // only after A's error is set. The bit must survive the apply, later reads and an APB reset, and
+  // clear only on a STATUS write or rst_n. B, C, E and D then run back to back as in the case, and
+  // rst_n follows with an apply written while the core is held in reset.
+  task automatic run_protocol_error();
+    logic [31:0] status;
+    int last;
+
+    last = strip_total - 1;
+    if (strip_total < 4 || !strip_is_faulty(0) || strip_is_faulty(1) || strip_flags[1][0] || strip_flags[2][0]) begin
+      abandon("protocol_error: A must end off column W-1, and B must be whole and followed by C without an apply");
+    end
+
+    apply_strip_config(0);
+
+    // B's configuration applied while A streams
+    fork
+      send_strip(0);
+      begin
+        wait (in_next >= strip_first[0] + 16);
+        write_config(strip_config[1], 1'b0);
+        write_apply();
+        if (in_next >= strip_first[1]) begin
+          abandon("protocol_error: strip A ended before its apply was written");
+        end
+        expect_status(1'b1, 1'b1, 1'b1, 1'b0);
+      end
+    join
+
+    // A's error in A's drain, with the apply still pending
+    wait_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, "protocol_error not set after strip A ended off column W-1");
+    apb_read(ADDRESS_STATUS, status, 1'b0);
+    if (!status[STATUS_APPLY_PENDING]) begin
+      abandon("protocol_error: the apply was taken before A's error could be read");
+    end
+
+    // Kept through the apply, later reads and an APB reset
+    wait_apply_pending_clear(status);
+    if (!status[STATUS_PROTOCOL_ERROR]) begin
+      fail($sformatf("STATUS %08h once the apply written during A was taken: protocol_error 1 expected", status));
+    end
+    repeat (3) begin
+      wait_cycles(100);
+      expect_status(1'b0, 1'b0, 1'b1, 1'b1);
+    end
+
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (2) begin
+      @(negedge apb_pclk);
+    end
+    apb_presetn = 1'b1;
+    wait_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, "protocol_error cleared by apb_presetn");
+    expect_status(1'b0, 1'b0, 1'b1, 1'b1);
+    apb_write(ADDRESS_STATUS, 32'h0000_0007, 1'b0);
+    expect_status(1'b0, 1'b0, 1'b1, 1'b1);
+
+    // Cleared by software. Of three clears back to back, the last arrives while the first one's
+    // handshake returns.
+    repeat (3) begin
+      apb_write(ADDRESS_STATUS, 32'h0000_0008, 1'b0);
+    end
+    expect_status(1'b0, 1'b0, 1'b1, 1'b0);
+    protocol_error_expected = 1'b0;
+
+    // B is whole and leaves the bit at 0, read before C ends
+    fork
+      run_strips(1, strip_total);
+      begin
+        wait (in_next >= strip_first[2]);
+        wait_cycles(80);
+        expect_status(1'b1, 1'b0, 1'b1, 1'b0);
+        if (in_next >= strip_first[3]) begin
+          abandon("protocol_error: strip C ended before STATUS was read after B");
+        end
+      end
+    join
+
+    // rst_n clears the bit that the later strips set
+    if (!protocol_error_expected) begin
+      abandon("protocol_error: no strip after B is faulty");
+    end
+    wait (out_next >= in_next);
+    wait_status_bit(STATUS_BUSY, 1'b0, "busy still set after the last strip");
+    expect_status(1'b0, 1'b0, 1'b1, 1'b1);
+    @(negedge clk);
+    resume_index = in_next;
+    rst_n = 1'b0;
+    protocol_error_expected = 1'b0;
+    wait_status_bit(STATUS_PROTOCOL_ERROR, 1'b0, "protocol_error kept through rst_n");
+
+    // The apply waits for the end of the core reset, and STATUS takes a write meanwhile
+    write_config(strip_config[last], 1'b0);
+    write_apply();
+    apb_write(ADDRESS_STATUS, 32'h0000_000F, 1'b0);
+    expect_status(1'b0, 1'b1, 1'b0, 1'b0);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_apply_taken();
   endtask
 
   // RUN RESET_CORE
@@ -1009,6 +1123,10 @@ module jxl_rf_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       abandon("no +test=NAME given");
     end
+    // A run may read another run's vectors (+case=NAME)
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = test_name;
+    end
     load_vectors();
 
     case (test_name)
@@ -1044,6 +1162,7 @@ module jxl_rf_tb;
     case (test_name)
       "apply": run_apply();
       "last": run_last();
+      "protocol_error": run_protocol_error();
       "reset_core": run_reset_core();
       "reset_apb": run_reset_apb();
       default: run_strips(0, strip_total);
