@@ -1,14 +1,14 @@
 Design review
 =============
 
-The block plan was reviewed twice against the requirements by reviewers who had no part in it. They worked concrete cases through the plan and reported the faults they could show. Every fault below was fixed in the plan before the RTL was written, and each one has a bench run, a flow run or a CI check that fails without its fix. Bench runs are named as in :doc:`verification`.
+The block plan was reviewed twice against the requirements by reviewers who had no part in it. The crossing change, which registers the apply strobe and adds the clear of ``protocol_error``, was reviewed the same way (rows C), by reviewers who had only the requirements and the plan with its interface and integration notes. They worked concrete cases through the plan and reported the faults they could show. Every fault in rows R and S was fixed in the plan before the RTL was written, and each one has a bench run, a flow run or a CI check that fails without its fix. The faults of the crossing review were fixed in the documents, since the RTL already behaves as they now state. C1 stays open, and a C row names a bench run only where one covers the case. Bench runs are named as in :doc:`verification`.
 
 ======= ======== ============================================================== ============================================================== =====================================
 Id      Severity Failing case                                                   Fix                                                            Covered by
 ======= ======== ============================================================== ============================================================== =====================================
 R1      high     With a sigma store of 2 block rows, at W = 16 and N = 4 or 6   3 block rows of 33 blocks, banked by block row modulo 3, safe  bench ``sigma16``
-                 pass 2 still reads block row b-2 when the input writes block   for any lag under 16 W slots
-                 row b into the same bank
+                 pass 2 still reads block row b-2 when the input writes block   within a strip for any lag under 16 W slots. A new strip
+                 row b into the same bank                                       waits while pass 2 still reads its bank (S6)
 R2      high     An apply made between strips was loaded at once, so a          The shadow is loaded only between strips with the pipeline     bench ``apply``
                  second apply replaced it and a 256-wide strip ran as 240-wide  empty, and a strip always uses one configuration
                  rows
@@ -21,7 +21,7 @@ R5      medium   A two-entry input register with valid held high makes each     
                  pixel wait 7 cycles, about 28 W + 122 cycles of latency        after the coming slot                                          paced, unstalled bench run
 R6      medium   At N = 4 or 6 with input at one pixel every four cycles only   N = 4 or 6 only if the latency bound holds with paced input    trial synthesis run record
                  some slots run, so latency reaches 28 W + 192 at N = 6
-R7      medium   A misplaced ``pix_in_last`` or a strip cut by ``rst_n`` never  ``pix_in_last`` ends the strip wherever it falls and sets the  bench ``last``, bench ``reset_core``
+R7      medium   A misplaced ``pix_in_last`` or a strip cut by ``rst_n`` never  ``pix_in_last`` ends the strip wherever it falls and sets the  bench ``protocol_error``, bench ``reset_core``
                  ended the strip, so every later strip stayed offset            protocol error, ready stays low after ``rst_n`` until the
                                                                                 shadow is valid
 R8      medium   ``apb_presetn`` alone reset the held copy while the core's     The transfer copy has no reset and is loaded only at apply     bench ``reset_apb``
@@ -45,12 +45,37 @@ S3      medium   Stage control behind a clock gate that only opens when a slot  
 S4      medium   The bank counter restarted at every strip, so the next         The bank counter advances at every block row and never         bench ``sigma16`` (back-to-back
                  strip's block row 0 overwrote the bank that the old strip's    restarts between strips                                        strips of 32 rows)
                  last rows still read
-S5      medium   After a misplaced ``pix_in_last`` the next strip entered at    Padding positions of value zero complete the row before the    bench ``last`` (last at row 20,
+S5      medium   After a misplaced ``pix_in_last`` the next strip entered at    Padding positions of value zero complete the row before the    bench ``protocol_error`` (last at row 20,
                  column 0 while the old row was incomplete, so row 19 came out  next strip enters, and the model applies the same padding      column 5)
                  scrambled
-S6      medium   A strip shorter than 8 rows advances the sigma bank counter    After a short strip the next strip waits with flush rows until bench ``last`` (two short strips,
+S6      medium   A strip shorter than 8 rows advances the sigma bank counter    After a short strip the next strip waits with flush rows until bench ``protocol_error`` (two short strips,
                  by one block row, so the next strip's first block row can      the bank it will write is free, with ``pix_in_ready`` low      then a strip without apply), with
                  take the bank that pass 2 still reads for the strip before     so that no accepted pixel waits                                its latency figure
+C1      medium   After ``apb_presetn`` alone the first ``STATUS`` access can    None in the RTL. The interface states the window, and software :doc:`interface`, Resets. Open, bench
+                 read ``busy``, ``shadow_valid`` and ``protocol_error`` as 0    reads ``STATUS`` again before it trusts those bits             ``protocol_error`` polls ``STATUS``
+                 while the core holds 1, because the status synchronizers reset                                                                after that reset and does not check
+                 with the APB side                                                                                                             the first read
+C2      medium   ``apb_presetn`` withdraws a request that the core has seen and None in the RTL, where the core takes only a live request. The :doc:`interface`, Resets. Bench
+                 not yet taken. The interface did not say whether               interface states that ``pix_in_ready`` rises again, the shadow ``reset_apb`` for a request seen
+                 ``pix_in_ready`` stays low or the shadow loads                 is kept and software applies again                             during a strip, reasoning on the RTL
+                                                                                                                                               for one seen between strips
+C3      medium   A clear that meets a strip error or another clear had no       A rule in the interface. An error recorded before the clear's  :doc:`interface`, Order of requests.
+                 outcome checkable at the ports. An error recorded just after   write is cleared, one recorded more than ten ``pclk`` cycles   Bench ``protocol_error`` (three
+                 the write is cleared too, and merged or kept clears do not act after the last clear's write is kept, and in between the       clears back to back, errors long
+                 alone                                                          outcome is free                                                before and after them)
+C4      low      A second apply written just after the core takes the first is  The row says that a second apply made after ``apply_pending``  :doc:`interface`, Order of requests.
+                 rejected, because ``apply_pending`` stays set for a few        has cleared is taken                                           Bench ``apply`` (an apply rejected
+                 ``pclk`` cycles. The order table said it is taken                                                                             while pending, C's taken after it
+                                                                                                                                               cleared)
+C5      low      The plan gave no delay bound from the transfer copy to the     The plan states that the functional SDC bounds every path from :doc:`plan`, Crossings. Sign-off
+                 shadow, so the copy might settle after the core sees the       ``pclk`` to ``clk`` by one ``clk`` period                      setup in the functional mode
+                 request
+C6      low      ``rst_n`` in mid-apply resets the shadow after ``pclk`` has    If ``rst_n`` may have asserted since the apply, software also  :doc:`integration`, Programming and
+                 caught the acknowledge. ``apply_pending`` reads 0 with         checks that ``shadow_valid`` reads 1 and otherwise applies     apply
+                 ``shadow_valid`` 0, and the next strip meets a                 again
+                 ``pix_in_ready`` that stays low
+C7      low      With registered read data, "within three ``pclk`` cycles" did  The interface states that a read returns a change when its     :doc:`interface`, Status bits
+                 not say which read first returns a change of the core          access phase starts more than three ``pclk`` cycles after it
 ======= ======== ============================================================== ============================================================== =====================================
 
 These cases were worked through and held: the SRAM read, capture and write within one slot at N = 3, the 14 lines in six SRAMs, mirroring at line ends and at H = 8 and W = 16, stage-enable changes between strips, stalls within a slot, the request and acknowledge handshake under ``rst_n`` alone, scan entry, the SRAM read path, SRAM input hold at the fast corner, the port budgets, pin counts on each edge and the window and sigma fanout.

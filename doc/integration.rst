@@ -10,16 +10,16 @@ Unless a run is named, the measured figures below come from the final database o
 Pins
 ----
 
-=============================================================== ===== ===== ===========================
+=============================================================== ===== ===== ============================
 Pins                                                            Edge  Layer Note
-=============================================================== ===== ===== ===========================
+=============================================================== ===== ===== ============================
 ``pix_in_*``, ``pix_in_ready``                                  west  M4    below Gaborish's SRAM
 ``pix_out_*``, ``pix_out_ready``                                east  M4    below pass 2's SRAM
 ``apb_*`` (with ``apb_pclk``), ``rst_n``                        south M5
 ``clk``                                                         south M5    near the middle of the edge
-``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` south M5    test only
+``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` south M5    see Test mode and the chains
 ``VDD``, ``VSS``                                                top   M9    12 pin shapes each
-=============================================================== ===== ===== ===========================
+=============================================================== ===== ===== ============================
 
 Signals use M2 to M7 inside the block. Pins stand 2 um or more from the corners.
 
@@ -111,8 +111,10 @@ Resets
 Both resets assert asynchronously and release through two-flop synchronizers of their own clock, so ``rst_n`` and ``apb_presetn`` can assert and release at any time, alone or together; no sequencing between them is needed.
 
 - ``rst_n`` alone clears the pipeline, the FIFO, the strip counters and the protocol error bit, and makes the shadow configuration not valid. ``pix_in_ready`` and ``pix_out_valid`` fall in the cycle in which ``rst_n`` falls. After the release the block accepts no pixel until a configuration has been applied. The APB registers keep their values.
-- ``apb_presetn`` alone returns the APB registers to their reset values and withdraws a pending apply; the core keeps its shadow and goes on filtering. ``apb_pready`` falls in the cycle in which ``apb_presetn`` falls, and the port completes no transfer until the APB side's internal reset has been released.
+- ``apb_presetn`` alone returns the APB registers to their reset values and withdraws a pending apply; the core keeps its shadow and its protocol error bit and goes on filtering. ``apb_pready`` falls in the cycle in which ``apb_presetn`` falls, and the port completes no transfer until the APB side's internal reset has been released.
 - Both together leave the block as after power-up: software writes the configuration and applies it.
+
+``pix_in_ready``, ``pix_out_valid`` and ``apb_pready`` are gated by the asynchronously asserted internal reset. A neighbor that keeps running while the block's reset alone is asserted sees them fall at any point of its clock cycle, so it must be reset with the block, or the reset must be asserted synchronously to the neighbor's clock.
 
 :doc:`interface` (Resets) gives the full rules.
 
@@ -121,15 +123,16 @@ Programming and apply
 
 1. Write the configuration registers (see :doc:`interface`, Registers).
 2. Write 1 to ``CONTROL.apply``.
-3. Wait until ``STATUS.apply_pending`` reads 0 before the strip that needs the new configuration starts.
+3. Wait until ``STATUS.apply_pending`` reads 0 before the strip that needs the new configuration starts. If ``rst_n`` may have asserted since the apply, also check that ``shadow_valid`` reads 1, and apply again if it reads 0. A core reset during the handshake can clear the shadow after the acknowledge has reached the APB side.
 4. Stream strips back to back. A strip uses the configuration that was in force when its first pixel was accepted.
+5. After a strip's last output pixel, read ``STATUS``. If ``protocol_error`` is 1, a strip since the last clear or ``rst_n`` ended off column W-1 or was shorter than 8 rows. Handle it and write 1 to ``STATUS`` bit 3 (0x8) to clear the bit.
 
 A frame of 3840 x 2160 with 7-column aprons is 16 strips of 254 columns. At one pixel every four cycles it takes 33.1 ms, against 33.3 ms for 30 frames/s. The margin is 0.7%, so the strips must follow each other with no gap and no apply between them.
 
 Latency
 -------
 
-A pixel leaves the block a fixed number of ``clk`` cycles after it entered, with the output unstalled. The bound of the specification is 28 W + 120 cycles for a strip of width W. Measured in RTL simulation (:doc:`latency`, written by ``scripts/latency_note.py``):
+With the input at one pixel per slot and the output unstalled, a pixel leaves the block within the bound of the specification, 28 W + 120 cycles for a strip of width W. The old strip's last rows are produced in the slots of the next strip's first rows, so a gap in the next strip's input after its first pixel also holds the old strip's last rows. Upstream must therefore not make a strip's input wait for the previous strip's output. Measured in RTL simulation (:doc:`latency`, written by ``scripts/latency_note.py``):
 
 ======= ======================== ================ ==============
 Width W Largest latency (cycles) Bound 28 W + 120 Slack (cycles)
@@ -148,4 +151,4 @@ The largest latency is 28 W + 106 cycles at every width measured, 14 cycles insi
 Test mode and the chains
 ------------------------
 
-``test_mode`` must be held at 0 in functional mode. In test mode the clock gates are open, the reset synchronizers pass ``rst_n`` and ``apb_presetn`` straight through, and ``scan_out`` carries the chain outputs; ``scan_en`` selects shift. There are eight chains: chains 0 to 6 shift on ``clk`` and chain 7 on ``apb_pclk``, 11,450 flops in all. The hand-off's scan chain file lists each chain's clock, length and ports and its flops in order, with the inversions from ``scan_in`` to each flop and from each flop to ``scan_out``: the ASAP7 scan flop has only an inverted output, so the chains invert at every flop. In shift mode both resets are timed as inputs of the south edge against the clock whose registers they reach, with the 5 ns budget and a hold check.
+``test_mode`` must be held at 0 in functional mode, and ``scan_en`` must be held at 0 whenever ``test_mode`` is 0, because every scan flop's SE pin takes ``scan_en`` directly. In test mode the clock gates are open, the reset synchronizers pass ``rst_n`` and ``apb_presetn`` straight through, and ``scan_out`` carries the chain outputs; ``scan_en`` selects shift. There are eight chains: chains 0 to 6 shift on ``clk`` and chain 7 on ``apb_pclk``, 11,450 flops in all. The hand-off's scan chain file lists each chain's clock, length and ports and its flops in order, with the inversions from ``scan_in`` to each flop and from each flop to ``scan_out``: the ASAP7 scan flop has only an inverted output, so the chains invert at every flop. In shift mode both resets are timed as inputs of the south edge against the clock whose registers they reach, with the 5 ns budget and a hold check.

@@ -130,12 +130,12 @@ Strip sequencing
 The stages take one pixel position per slot. A position is either a pixel that was accepted on ``pix_in``, a padding position or a flush position.
 
 - Within a strip, from its first accepted pixel to its last, a gap on ``pix_in_valid`` stalls the pipeline. No slot runs until the next pixel arrives.
-- A ``pix_in_last`` on column W-1 ends the strip. A ``pix_in_last`` on another column also ends it and sets the protocol error bit. ``pix_in_ready`` then falls and padding positions complete the row to column W-1. A padding position holds zero in every channel, is filtered as part of the strip and gives no output pixel. A block whose first pixel is a padding position holds no accepted pixel, so its sigma is never used.
+- A ``pix_in_last`` on column W-1 ends the strip. A ``pix_in_last`` on another column also ends it and sets the protocol error bit. ``pix_in_ready`` then falls and padding positions complete the row to column W-1. A padding position holds zero in every channel, is filtered as part of the strip and gives no output pixel. A block whose first pixel is a padding position has inverse sigma 0.
 - After a strip has ended, the pipeline still holds its last 7 rows and some columns. At the start of each row, if a pixel waits in the input register, it starts the next strip at column 0. Otherwise, while pixels of the old strip are still inside, a whole flush row of W positions runs and ``pix_in_ready`` stays low until that row ends. Flush positions give no output. The next strip can therefore begin only at column 0 of a row, and a strip never sees a flush position in its middle.
-- Back-to-back strips follow each other with no empty slot: the first rows of the next strip run in the slots in which the old strip's last rows are produced. Each stage mirrors by its own row count, so the two strips do not mix.
+- Apart from the sigma bank wait below, back-to-back strips follow each other with no empty slot. The first rows of the next strip run in the slots in which the old strip's last rows are produced. Each stage mirrors by its own row count, so the two strips do not mix.
 - There is one output pixel for each accepted input pixel, in input order. ``pix_out_last`` is set on the output pixel of the input pixel that carried ``pix_in_last``.
 - A strip shorter than 8 rows also sets the protocol error bit. Its output count and ``pix_out_last`` follow the rules above, but its pixel values are not specified. The strips after it are filtered normally.
-- After a strip shorter than 8 rows the sigma bank counter can come round to a bank that pass 2 still reads for an earlier strip. The next strip then waits, with flush rows and ``pix_in_ready`` low, until that bank is free. With strips of 8 rows or more this never happens, since a bank is reused only three block rows later.
+- A new strip takes the next sigma bank. If pass 2 still reads that bank for an earlier strip, the new strip waits, with flush rows and ``pix_in_ready`` low, until the bank is free. The input rewrites a bank three block rows after it last wrote it, so pass 2 has the two block rows in between to finish with it. These can be as few as 9 rows, when a strip's last block row is one row high. At N = 3 only a strip shorter than 8 rows makes the next one wait. At N = 6 pass 2 lags more slots, and at W = 16 a strip whose last block row is one row high makes the next strip wait one flush row. The wait changes no pixel value.
 
 Configuration is taken only between strips, with the pipeline empty (see :doc:`interface`), so W and every weight are constant within a strip.
 
@@ -157,6 +157,8 @@ Latency budget
 ~~~~~~~~~~~~~~
 
 A stage of radius R processes the center at column x in the slot in which column x + R of its input arrives, R rows below. The radii add up to 7, so an interior output pixel leaves 7 W + 7 slots plus the summed stage depth after its input. At four cycles a slot that is 28 W + 28 cycles plus the depth. The limit is 28 W + 120 with the output unstalled, so the summed depth must stay at or below 92 cycles. The table sums to 88 and keeps 4 in reserve. At the line end a stage finishes the last R centers of a row while the first R columns of the next row arrive, so no slot is lost.
+
+The bound is met at N = 3, the delivered value. At N = 6 latency is at most 14 W + 68 cycles with input at one pixel per slot (every two cycles), and up to 28 W + 129 cycles, over the bound, with input at one pixel every four cycles.
 
 Slots
 ~~~~~
@@ -198,7 +200,7 @@ Window and sigma registers feed many multiplexers. Hot registers are cloned in t
 Sigma store
 ~~~~~~~~~~~
 
-Flops for 3 block rows of 33 blocks of 8 bits (792 flops), written by the input stage when it accepts a sampling pixel and banked by block row modulo 3. The bank counter advances at the first row of every block row, the first block row of a strip included, and it is never restarted between strips. Each pass follows the same bank in its row tags. Pass 2 lags the input by less than 16 W slots, so a bank is never rewritten while a pass still reads it, within a strip or across a strip boundary. Each pass copies the inverse sigma of its center's block into its own register once a slot.
+Flops for 3 block rows of 33 blocks of 8 bits (792 flops), written by the input stage when it accepts a sampling pixel and banked by block row modulo 3. The bank counter advances at the first row of every block row, the first block row of a strip included, and it is never restarted between strips. Each pass follows the same bank in its row tags. Within a strip pass 2 lags the input by less than 16 W slots, so a bank is never rewritten while a pass still reads it. Across a strip boundary the next strip waits for its bank (see Strip sequencing). Each pass copies the inverse sigma of its center's block into its own register once a slot.
 
 Pass 0 lanes
 ~~~~~~~~~~~~
@@ -219,10 +221,19 @@ Each stage has two clock gates (``rf_clock_gate``, the ASAP7 ICG cell). The firs
 
 Every SRAM is clocked about 50 ps ahead of the flops around it. That gives its inputs the 50 ps of hold that the macro needs at every corner, and gives the read path the same time.
 
+Crossings
+~~~~~~~~~
+
+Every signal that crosses between ``clk`` and ``pclk`` passes a two-flop synchronizer (``rf_sync``), except the configuration transfer copy.
+
+- Apply. An accepted write of 1 to ``CONTROL.apply`` sets the apply strobe, a flop, for one ``pclk`` cycle. The strobe loads the transfer copy (188 flops, no reset) from the APB registers and sets the request flop. The core synchronizes the request, and when it takes the apply it loads its shadow from the copy and sets its acknowledge. The synchronized acknowledge clears the request, and the acknowledge falls once the core sees the request at 0. The core reads the copy without synchronizers, because the copy is stable from two ``clk`` edges before the core sees the request until the core has taken it. The functional SDC bounds every path from ``pclk`` to ``clk`` by one ``clk`` period, which keeps the copy settled at the shadow before the core sees the request. ``apply_pending`` is the strobe, the request or the synchronized acknowledge, and a second apply is rejected while it is set, so the copy never changes while the core may read it.
+- Status. ``busy``, ``shadow_valid`` and ``protocol_error`` leave core flops and are synchronized into ``pclk``.
+- Error clear. A write of 1 to ``STATUS`` bit 3 sets the clear strobe, a flop, which sets a request flop on the APB side. A two-flop synchronizer brings the request into the core, and its output is also the acknowledge, which a second synchronizer brings back to clear the request. The core holds ``protocol_error`` at 0 while it sees the request. A clear written while the acknowledge is on its way back is kept in a flop and starts a new handshake when the first has ended. The APB side masks the synchronized ``protocol_error`` to 0 while a clear is in flight (strobe, request, kept clear or acknowledge set).
+
 Resets
 ------
 
-``rst_n`` (core) and ``apb_presetn`` (APB) assert asynchronously and are released through ``rf_reset_sync``. ``pix_in_ready``, ``pix_out_valid`` and ``apb_pready`` are gated by the asynchronously asserted internal reset, so that no port completes a transfer in the cycle in which its reset arrives. Every other flop is reset synchronously from the released reset, or has no reset (datapath, SRAM data, the configuration transfer copy), because ASAP7 scan flops have no asynchronous reset. The internal core reset is held for 32 cycles after ``rst_n`` is released, with every clock gate open, so that the stage delay lines, which have no reset, are flushed with positions that give no output. What each reset does alone is given in :doc:`interface`.
+``rst_n`` (core) and ``apb_presetn`` (APB) assert asynchronously and are released through ``rf_reset_sync``. ``pix_in_ready``, ``pix_out_valid`` and ``apb_pready`` are gated by the asynchronously asserted internal reset, so that no port completes a transfer in the cycle in which its reset arrives. Every other flop is reset synchronously from the released reset, or has no reset (datapath, SRAM data, the configuration transfer copy), because ASAP7 scan flops have no asynchronous reset. The transfer copy and every register that the other clock domain reads take their load enables from flops, never through the asynchronously asserted reset. An enable that passed through it would change at each flop at a different time when the reset arrives close to a clock edge, and could load part of a word. The apply and clear strobes are flops for this reason, and the core's slot and apply decisions take the end of the reset hold from its flop. The internal core reset is held for 32 cycles after ``rst_n`` is released, with every clock gate open, so that the stage delay lines, which have no reset, are flushed with positions that give no output. What each reset does alone is given in :doc:`interface`.
 
 Test
 ----
@@ -278,7 +289,7 @@ Synthesized, in all                106,475   11,455
 
 The stage rows were synthesized one stage at a time; the windows, line buffers, sigma store, control and ports were not synthesized apart, so their cells are the remainder of the total (about 38,800). ABC maps adders to XOR2, NOR2 and MAJ cells (16,714 XOR2x2 and 4,022 MAJx2), which inflates the count more than the area.
 
-The flow then adds cells: the placement stage's port and repair buffers bring the placed design to 116,287 cells, the clock tree and hold buffers to 126,924 (run record 07), and the final database holds 127,949 besides fill (run record 09). The locked limits plan 100,000 synthesized cells, which the synthesized netlist meets.
+The clean build of run record 13, on the RTL of commit f1fb6d1, synthesizes to 109,527 cells. The placement stage's port and repair buffers bring the placed design to 111,342 cells, and the clock tree, the hold buffers and the ECO bring the final database to 122,203, taps and fill not counted. The locked limits plan 100,000 synthesized cells, and sign-off holds the synthesized netlist to at most 1.5 times that figure.
 
 Routing and the ECO
 -------------------

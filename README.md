@@ -16,7 +16,7 @@ The design is not signed off: the mutants stay open, 25 of 30 caught against a b
 | Hold at SS and FF | WNS >= 0 | +8.6 ps at FF, the worst mode and corner, with the resets timed in shift mode | [13](runs/13_one_call_build.rst), clean build of 194aae2 |
 | Throughput | 265 Mpixel/s | 265.15 Mpixel/s (bench `workload`) | bench, 1c15cf0 |
 | Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width | [latency note](doc/latency.rst), 31b228f |
-| Placed cells | about 50,000; corrected by trial synthesis to about 106,000 synthesized at N = 3 (plan, Planned size) | 106,475 synthesized; 116,287 at placement; 127,949 in the final database besides fill | [01](runs/01_trial_synthesis.rst), [09](runs/09_eco_routed.rst) |
+| Placed cells | about 50,000; corrected by trial synthesis to about 106,000 synthesized at N = 3 (plan, Planned size) | 109,527 synthesized; 111,342 at placement; 122,203 in the final database, taps and fill not counted | [13](runs/13_one_call_build.rst), clean build of 194aae2 |
 | Outline | rectangle about 1.6:1 at 56% utilization; die at most 42,524 um2 | core 254.718 x 159.840 um, die 259.038 x 164.160 um (42,524 um2, aspect 1.594), fixed in `flow/config.tcl` | [09](runs/09_eco_routed.rst), 67ee020 |
 | SLVT share | at most 32% of cells | 0.7% of the final cells | [13](runs/13_one_call_build.rst), 194aae2 |
 | Window and sigma fanout | at most 24 loads | at most 7 (synthesized netlist) | [02](runs/02_placement.rst), 957067b |
