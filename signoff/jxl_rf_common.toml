@@ -1,5 +1,5 @@
 # The sign-off configuration that both speed grades share: the SRAM, the port entry of the
-# shift mode, the directed bench runs, crossings, inserted ports and allowed structure.
+# shift mode, the directed bench runs, crossings, inserted ports, allowed structure and faults.
 # signoff/jxl_rf.toml (1.06 GHz) and signoff/jxl_rf_fast.toml (1.15 GHz) include it beside
 # their locked limits, and hold their design description, files and modes.
 
@@ -50,6 +50,12 @@ from = ["u_cfg_cdc.shadow_valid", "u_control.protocol_error", "u_control.busy"]
 reason = "Status bits shadow_valid, protocol_error and busy cross to pclk one bit each through rf_sync, each from a flop"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.clear_request", "u_cfg_cdc.u_sync_clear_request.q"]
+gated_by = ["u_control.hold_done"]
+reason = "Four-phase clear of protocol_error: the request to clk and, as its acknowledge, the synchronized request back to pclk, each through rf_sync. The core side clears its synchronizer with the internal core reset, which hold_done extends"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.transfer"]
 reason = "The transfer copy is written only by an apply and held until the handshake ends, and the shadow loads it only on the synchronized request"
@@ -71,3 +77,14 @@ reason = "Byte address bits 1:0 are ignored, and no register has a field above b
 what = "constant_output"
 names = ["apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]", "apb_prdata[30]", "apb_prdata[31]"]
 reason = "No register has a field above bit 25, and bits that are not listed read as zero"
+
+# FAULTS
+# The two defects that the reset path check and the protocol_error run were written for
+[[fault]]
+patch = "tests/faults/copy_enable_through_reset.patch"
+command = "make reset-paths"
+says = "VIOLATION u_cfg_cdc.transfer"
+
+[[fault]]
+patch = "tests/faults/error_cleared_by_apply.patch"
+fails = "bench"
