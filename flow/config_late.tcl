@@ -66,10 +66,12 @@ set congestion_iterations 100
 # Resistance-aware layer assignment (global_route -resistance_aware): off for the 1.06 GHz
 # grade, as released.
 set route_resistance_aware 0
-# Keep-out over the band between the core's top edge and the die's: the height in um from
-# which no signal wire may run, up to the die's top edge, in the routing stage and the ECO.
-# Empty: none, as released for the 1.06 GHz grade. The finish stage takes it out again.
-set route_top_keepout ""
+# Keep-out over the band between the core's top edge (162.0 um) and the die's (164.16 um):
+# no signal wire runs above 162.467 um, the top of release 1.0's abstract, in the routing
+# stage and the ECO, so that a new layout of either grade drops into the released envelope.
+# Without it a fast grade build ran 70 nets up to 163.949 um (run record 19). The finish
+# stage takes the obstructions out again. Empty: no keep-out.
+set route_top_keepout 162.467
 
 # DETAILED ROUTE
 set route_end_iteration 64
@@ -98,8 +100,8 @@ set picture_width 800
 
 # VIEWS
 # The height in um to which the LEF abstract's blockages reach, in place of the block's
-# bounding box, which must end at or below it. Empty: the bounding box, as released.
-set views_blockage_top ""
+# bounding box, which must end at or below it. Empty: the bounding box.
+set views_blockage_top 162.467
 
 # GRADE
 # The fast grade's late settings (flow/grade_fast_late.tcl) follow the shared ones and

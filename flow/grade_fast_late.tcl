@@ -47,13 +47,3 @@ set inner_skew_reserve 30
 # parasitics read -38.9 ps setup and +10.3 ps hold before repair, and none of those leaf
 # nets ran late (run record 18).
 set route_resistance_aware 1
-
-# KEEP-OUT ABOVE THE CORE
-# In run 19, 70 signal nets ran in the band between the core's top edge (162.0 um) and the
-# die's (164.16 um), up to 163.949 um, across two SRAM columns. The LEF abstract's
-# blockages follow the block's bounding box, so they reached 163.949 um on every layer,
-# against 162.467 um in release 1.0's abstract, and a parent wire over the 1.06 GHz macro's
-# free band would short to the fast grade's. Routing keeps out of the band above the
-# release's envelope, and the abstract blocks exactly that envelope (run record 19).
-set route_top_keepout 162.467
-set views_blockage_top 162.467
