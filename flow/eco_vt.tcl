@@ -3,9 +3,10 @@ source $flow_dir/config_late.tcl
 
 # The Vt stage follows the ECO stage, on its routed database and the parasitics extracted
 # from it. The ECO's edits are judged before their routing, where a new net has no
-# parasitics, so a few nets can come out of routing over the slew limit. Here the driver of
-# each such net takes its SLVT twin. A twin has the same outline and pins, so no cell moves
-# and no wire changes, and the extracted parasitics stay valid.
+# parasitics, so a few nets can come out of routing over the slew limit or below the setup
+# margin. Here the driver of each such net, and the logic of each such path, takes its SLVT
+# twin. A twin has the same outline and pins, so no cell moves and no wire changes, and the
+# extracted parasitics stay valid.
 open_stage eco
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -103,6 +104,62 @@ note "Pins over the slew limit after the rounds: [llength $violators]"
 dict for {driver master_name} $left {
     note "No SLVT twin for $driver ($master_name)"
 }
+
+# SETUP
+# The ECO judges setup before its routing, and routing can leave a few endpoints below its
+# margin. The logic cells of the worst paths into each such endpoint take the SLVT twin, as
+# in the ECO's own setup rounds; flops, clock gates, the SRAM and clock tree cells keep theirs.
+set setup_margin 5
+set setup_rounds 4
+set setup_paths 10
+proc keeps_master {inst} {
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fakeram)} $master_name]} {
+        return 1
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+for {set round 1} {$round <= $setup_rounds} {incr round} {
+    set path_ends [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+        -endpoint_path_count $setup_paths -unique_paths_to_endpoint -slack_max $setup_margin]
+    set cells {}
+    set endpoints {}
+    foreach path_end $path_ends {
+        dict set endpoints [get_full_name [[$path_end path] pin]] 1
+        foreach pin [[$path_end path] pins] {
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "" && $iterm ne "NULL"} {
+                dict set cells [$iterm getInst] 1
+            }
+        }
+    }
+    set changed 0
+    foreach inst [dict keys $cells] {
+        if {[keeps_master $inst]} {
+            continue
+        }
+        set master_name [[$inst getMaster] getName]
+        set twin [vt_twin $master_name]
+        if {$twin ne ""} {
+            $inst swapMaster [$db findMaster $twin]
+            incr changed
+        }
+    }
+    incr swapped $changed
+    note [format "Setup round %d: %d endpoints below %.1f ps, %d cells to SLVT, WNS now %.1f ps" \
+        $round [dict size $endpoints] $setup_margin $changed [sta::worst_slack -max -scene slow]]
+    if {$changed == 0} {
+        break
+    }
+}
+
 note "Cells to SLVT: $swapped"
 note_figures After
 
