@@ -289,12 +289,14 @@ Synthesized, in all                106,475   11,455
 
 The stage rows were synthesized one stage at a time; the windows, line buffers, sigma store, control and ports were not synthesized apart, so their cells are the remainder of the total (about 38,800). ABC maps adders to XOR2, NOR2 and MAJ cells (16,714 XOR2x2 and 4,022 MAJx2), which inflates the count more than the area.
 
-The clean build of run record 13, on the RTL of commit f1fb6d1, synthesizes to 109,527 cells. The placement stage's port and repair buffers bring the placed design to 111,342 cells, and the clock tree, the hold buffers and the ECO bring the final database to 122,203, taps and fill not counted. The locked limits plan 100,000 synthesized cells, and sign-off holds the synthesized netlist to at most 1.5 times that figure.
+The build of run record 20, on the current RTL, synthesizes to 110,201 cells (sign-off's count). The placement stage's port and repair buffers bring the placed design to 112,106 cells, and the clock tree, the hold buffers and the ECO bring the final database to 122,851, taps and fill not counted. The locked limits plan 100,000 synthesized cells, and sign-off holds the synthesized netlist to at most 1.5 times that figure.
 
 Routing and the ECO
 -------------------
 
 The routing stage routes the block globally and in detail. The ECO stage then fixes the last setup, hold, slew and port-buffer misses on the routed database with its extracted parasitics, redoes the global route of the nets whose pins changed, removes every signal and clock wire, and lays the whole block again from the guides. The block is therefore routed in detail twice, about 90 minutes each at 8 threads with a peak of about 41 GB (run record 09).
+
+Routing obstructions on M2 to M7 keep every signal wire at or below 162.467 um, 0.467 um above the core's top edge, through both routings, and the finish stage takes them out again. The LEF abstract's blockages are then written to that height, so every layout of either grade has release 1.0's abstract. Without them the fast grade's run 19 ran 70 nets up to 163.949 um in the band below the die's top edge.
 
 The ECO keeps the full second routing because routing with the old wires kept did not finish (run records 08 and 09). Twice the detailed router stopped at a flop's SE pin without an access point (DRT-1231). What was established:
 
@@ -310,6 +312,8 @@ Since every net is routed again, a net's slew after the ECO is not the slew that
 The copy's input pin loads the net that feeds the driver, and the step does not judge that net's slack. In run record 12 the copy of the 111-load buffer ``place6529`` added about 4 fF to the output of an AND2x2 on the path from the ``pix_out_ready`` port into the output stage's store, and that path went from +24.0 ps at routing to +11.0 ps, the block's worst setup slack (run record 13). A split whose input net has little setup slack would need a stronger or a new driver for that net; the step does not do this yet.
 
 The fast grade sets ``eco_split_input_slack`` to 30 ps (``flow/grade_fast.tcl``): a split whose driver has an input with less setup slack than that at SS is left out, and the ECO's report names the net and its slack. The 1.06 GHz grade keeps the step as released.
+
+The Vt stage that follows works on the routed database with its extracted parasitics and changes masters only, to their SLVT twins, so no cell moves and no wire changes. The driver of each net over the slew limit takes its twin, and so do the logic cells of the ten worst paths into each endpoint below 5 ps of setup slack at SS, as in the ECO's own setup rounds before its routing. In run record 20 the ECO's routing left five endpoints at up to -2.9 ps, and the stage gave 69 cells SLVT and took the block to +14.7 ps.
 
 Speed grade at 1.15 GHz
 -----------------------
