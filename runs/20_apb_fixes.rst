@@ -94,7 +94,9 @@ Wire length                        601,178 um          611,902 um
 
 Power and every figure of a path through an SRAM rest on the SRAM's typical-only model and are estimates. The figures are in ``runs/signoff.csv``.
 
-The 21 pins over the clock slew limit hang on three long nets of the clock tree, each 100 to 125 um of wire, mostly on M4 to M7 (the views' SPEF, at SS): ``clknet_2_1_0_run_clk[3]``, a level-2 net of pass 2's run clock whose six loads include ``u_pass2_lines.write_q`` (92.0 ps at SS); ``clknet_1_0_0_clk`` and ``clknet_1_1_0_clk``, root-level nets that reach the run gates of pass 0 and pass 1 (84.5 and 68.5 ps on their ICG clock pins); and the leaf ``clknet_leaf_22_run_clk[1]`` over 20 capture registers of ``u_pass0_lines`` (65 to 68 ps). A timing session on the final database gave the four drivers (``BUFx12f`` LVT) their SLVT twins: the worst slew at SS fell only from 92.0 to 88.6 ps, and 19 pins stayed over 64.5 ps, the SS figure that matches 60 ps at TT on this database. The wires dominate, so the fix needs clock buffers nearer those loads, which only the clock tree stage can place without a new route of the block. That needs the stages from the clock tree on again, and was not done in this session. The misses are listed in ``signoff/pending`` under ``jxl_rf:clocks:slew/func/TT`` and ``jxl_rf:clocks:slew/shift/TT``.
+The 21 pins over the clock slew limit hang on three long nets of the clock tree, each 100 to 125 um of wire, mostly on M4 to M7 (the views' SPEF, at SS): ``clknet_2_1_0_run_clk[3]``, a level-2 net of pass 2's run clock whose six loads include ``u_pass2_lines.write_q`` (92.0 ps at SS); ``clknet_1_0_0_clk`` and ``clknet_1_1_0_clk``, root-level nets that reach the run gates of pass 0 and pass 1 (84.5 and 68.5 ps on their ICG clock pins); and the leaf ``clknet_leaf_22_run_clk[1]`` over 20 capture registers of ``u_pass0_lines`` (65 to 68 ps). A timing session on the final database gave the four drivers (``BUFx12f`` LVT) their SLVT twins: the worst slew at SS fell only from 92.0 to 88.6 ps, and 19 pins stayed over 64.5 ps, the SS figure that matches 60 ps at TT on this database. The wires dominate, so the fix needs clock buffers nearer those loads, which only the clock tree stage can place without a new route of the block. That needs the stages from the clock tree on again, and was not done in this session. The misses are listed in ``signoff/pending`` under ``jxl_rf:clocks:slew/func/TT`` and ``jxl_rf:clocks:slew/shift/TT``. With those rows, ``signoff run signoff/jxl_rf.toml --only clocks -j 4`` on the same database read ``OPEN  clocks       14 of 16 items passed`` and ``SIGNOFF PARTIAL``, so a whole run on this database would end OPEN on the clocks and the mutants.
+
+At the clock tree stage, with placement parasitics, ``u_pass2_lines.write_q/CLK`` already read 116.3 ps at SS, the only pin far over 60 ps there, so the tree builder left that register on a level-2 net far from its buffer. The nets to the run gates and the pass 0 leaf rose over the limit only with their routed wires.
 
 The final database by unit (``openroad -python scripts/layout_picture.py --units``), coloured as in the README's picture:
 

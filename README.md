@@ -8,7 +8,7 @@ Placed cells of the final database of run 20 (commit d2f2141) by unit, routing l
 
 ## Status
 
-The design is not signed off. The current RTL mends two defects of the APB side that releases 1.0 and 1.1 carry: a configuration torn by `apb_presetn` close to the end of an apply write, and a protocol error cleared by an apply before software could read it (`STATUS.protocol_error` is now write-1-to-clear). Run 20 laid out the 1.06 GHz grade on that RTL with `make signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty folder, in three calls of the same command on commits eab546f, 402d6f3 and d2f2141 (run record 20). Its sign-off run ended `SIGNOFF FAIL jxl_rf (not signed off): 27 passed; failed: clocks; open: mutants`. The clock check fails on slew (85.6 ps against 60 ps at TT on 21 of 11,462 clock pins), and the mutants stay at 25 of 30 against a bar of 26. Setup is +14.7 ps at SS and hold +6.7 ps at FF; DRC, LVS, IR drop, power, crossings, equivalence, both planted faults and the project's own checks pass. Figures that rest on the SRAM's typical-only model are estimates.
+The design is not signed off. The current RTL mends two defects of the APB side that releases 1.0 and 1.1 carry: a configuration torn by `apb_presetn` close to the end of an apply write, and a protocol error cleared by an apply before software could read it (`STATUS.protocol_error` is now write-1-to-clear). Run 20 laid out the 1.06 GHz grade on that RTL with `make signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty folder, in three calls of the same command on commits eab546f, 402d6f3 and d2f2141 (run record 20). Its sign-off run ended `SIGNOFF FAIL jxl_rf (not signed off): 27 passed; failed: clocks; open: mutants`. The clock check fails on slew (85.6 ps against 60 ps at TT on 21 of 11,462 clock pins), and the mutants stay at 25 of 30 against a bar of 26. Both misses are listed in `signoff/pending`, and with them the clock check reads OPEN on the same database. Setup is +14.7 ps at SS and hold +6.7 ps at FF; DRC, LVS, IR drop, power, crossings, equivalence, both planted faults and the project's own checks pass. Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
