@@ -289,12 +289,14 @@ Synthesized, in all                106,475   11,455
 
 The stage rows were synthesized one stage at a time; the windows, line buffers, sigma store, control and ports were not synthesized apart, so their cells are the remainder of the total (about 38,800). ABC maps adders to XOR2, NOR2 and MAJ cells (16,714 XOR2x2 and 4,022 MAJx2), which inflates the count more than the area.
 
-The build of run record 20, on the current RTL, synthesizes to 110,201 cells (sign-off's count). The placement stage's port and repair buffers bring the placed design to 112,106 cells, and the clock tree, the hold buffers and the ECO bring the final database to 122,851, taps and fill not counted. The locked limits plan 100,000 synthesized cells, and sign-off holds the synthesized netlist to at most 1.5 times that figure.
+The build of run record 20, on the current RTL, synthesizes to 110,201 cells (sign-off's count). The placement stage's port and repair buffers bring the placed design to 112,106 cells, and the clock tree, the hold buffers and the ECO bring the final database to 122,851, taps and fill not counted. Run record 21 rebuilt it from the routing stage on: with its 17 clock pin buffers and the hold buffers at global routing (533, against run 20's 78), its final database has 123,310. The locked limits plan 100,000 synthesized cells, and sign-off holds the synthesized netlist to at most 1.5 times that figure.
 
 Routing and the ECO
 -------------------
 
-The routing stage routes the block globally and in detail. The ECO stage then fixes the last setup, hold, slew and port-buffer misses on the routed database with its extracted parasitics, redoes the global route of the nets whose pins changed, removes every signal and clock wire, and lays the whole block again from the guides. The block is therefore routed in detail twice, about 90 minutes each at 8 threads with a peak of about 41 GB (run record 09).
+The routing stage routes the block globally and in detail. Between the two it reads the slew of every register and clock gate clock pin at SS on the global routes' parasitics. The clock tree is built on placement estimates, which miss the detours and via stacks of the routed tree: on run 20's tree they put a leaf of 20 pass 0 channel registers at 32 ps, where the routed block read 68 ps, and only the global routes showed it (72 ps). Pins over 45 ps get a clock buffer at their centre, one for each group of pins within 20 um on a net, driven from that net. A centre inside a channel's region moves down to the channel's mouth, so the channel keeps only its registers, and the SRAM clock pins keep their own buffers and leads (``clock_pin_*`` in ``flow/route.tcl``). In run 21 the step put 17 buffers in and took the worst register or clock gate pin from 124 to 57 ps on the global routes (run record 21).
+
+The ECO stage then fixes the last setup, hold, slew and port-buffer misses on the routed database with its extracted parasitics, redoes the global route of the nets whose pins changed, removes every signal and clock wire, and lays the whole block again from the guides. The block is therefore routed in detail twice, about 90 minutes each at 8 threads with a peak of about 41 GB (run record 09).
 
 Routing obstructions on M2 to M7 keep every signal wire at or below 162.467 um, 0.467 um above the core's top edge, through both routings, and the finish stage takes them out again. The LEF abstract's blockages are then written to that height, so every layout of either grade has release 1.0's abstract. Without them the fast grade's run 19 ran 70 nets up to 163.949 um in the band below the die's top edge.
 
@@ -313,7 +315,7 @@ The copy's input pin loads the net that feeds the driver, and the step does not 
 
 The fast grade sets ``eco_split_input_slack`` to 30 ps (``flow/grade_fast.tcl``): a split whose driver has an input with less setup slack than that at SS is left out, and the ECO's report names the net and its slack. The 1.06 GHz grade keeps the step as released.
 
-The Vt stage that follows works on the routed database with its extracted parasitics and changes masters only, to their SLVT twins, so no cell moves and no wire changes. The driver of each net over the slew limit takes its twin, and so do the logic cells of the ten worst paths into each endpoint below 5 ps of setup slack at SS, as in the ECO's own setup rounds before its routing. In run record 20 the ECO's routing left five endpoints at up to -2.9 ps, and the stage gave 69 cells SLVT and took the block to +14.7 ps.
+The Vt stage that follows works on the routed database with its extracted parasitics and changes masters only, to their SLVT twins, so no cell moves and no wire changes. The driver of each net over the slew limit takes its twin, and so do the logic cells of the ten worst paths into each endpoint below 5 ps of setup slack at SS, as in the ECO's own setup rounds before its routing. In run record 20 the ECO's routing left five endpoints at up to -2.9 ps, and the stage gave 69 cells SLVT and took the block to +14.7 ps; in run record 21, six at up to -2.6 ps, 116 cells and +7.1 ps.
 
 Speed grade at 1.15 GHz
 -----------------------

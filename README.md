@@ -2,30 +2,30 @@
 
 `jxl_rf` is the JPEG XL restoration filter of one image-decoder pipe: Gaborish smoothing followed by the three passes of the edge-preserving filter, on a stream of 36-bit XYB pixels in strips of up to 256 columns. It is built as one flat ASAP7 macro of 259.038 x 164.160 um with six 256x128 line-buffer SRAMs, clocked at 1.06 GHz (943 ps), and takes one pixel every four cycles (265 Mpixel/s, enough for 4K30). A second speed grade, `jxl_rf_fast`, builds the same RTL, outline and pins at 1.15 GHz (870 ps, 287.4 Mpixel/s).
 
-![Placed cells by unit under the SRAM row](runs/img/20_units.png)
+![Placed cells by unit under the SRAM row](runs/img/21_units.png)
 
-Placed cells of the final database of run 20 (commit d2f2141) by unit, routing left out: Gaborish green, pass 0 orange, pass 1 purple, pass 2 blue, line buffers, windows and sigma store yellow, control, APB and the pixel ports red, clock, port and repair buffers grey; the SRAMs dark blue with their pin edge in gold, and the two SRAM channels outlined. Written by `openroad -python scripts/layout_picture.py --units DATABASE PICTURE`.
+Placed cells of the final database of run 21 (commit 929267d) by unit, routing left out: Gaborish green, pass 0 orange, pass 1 purple, pass 2 blue, line buffers, windows and sigma store yellow, control, APB and the pixel ports red, clock, port and repair buffers grey; the SRAMs dark blue with their pin edge in gold, and the two SRAM channels outlined. Written by `openroad -python scripts/layout_picture.py --units DATABASE PICTURE`.
 
 ## Status
 
-The design is not signed off. The current RTL mends two defects of the APB side that releases 1.0 and 1.1 carry: a configuration torn by `apb_presetn` close to the end of an apply write, and a protocol error cleared by an apply before software could read it (`STATUS.protocol_error` is now write-1-to-clear). Run 20 laid out the 1.06 GHz grade on that RTL with `make signoff THREADS=8 SIGNOFF_ARGS=--record` from an empty folder, in three calls of the same command on commits eab546f, 402d6f3 and d2f2141 (run record 20). Its sign-off run ended `SIGNOFF FAIL jxl_rf (not signed off): 27 passed; failed: clocks; open: mutants`. The clock check fails on slew (85.6 ps against 60 ps at TT on 21 of 11,462 clock pins), and the mutants stay at 25 of 30 against a bar of 26. Both misses are listed in `signoff/pending`, and with them the clock check reads OPEN on the same database. Setup is +14.7 ps at SS and hold +6.7 ps at FF; DRC, LVS, IR drop, power, crossings, equivalence, both planted faults and the project's own checks pass. Figures that rest on the SRAM's typical-only model are estimates.
+The design is not signed off. The current RTL mends two defects of the APB side that releases 1.0 and 1.1 carry: a configuration torn by `apb_presetn` close to the end of an apply write, and a protocol error cleared by an apply before software could read it (`STATUS.protocol_error` is now write-1-to-clear). Run 20 laid out the 1.06 GHz grade on that RTL from an empty folder and failed the clock slew check (85.6 ps against 60 ps at TT on 21 of 11,462 clock pins). Run 21 adds a step to the routing stage that buffers the clock pins whose slew exceeds 45 ps on the global routes, and rebuilt the grade from the routing stage on with `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit 929267d, over run 20's stages up to the clock tree, whose inputs are unchanged (run record 21). With the clock rows taken out of `signoff/pending` (commit 93c700c), `make signoff-run THREADS=8 SIGNOFF_ARGS=--record` on the same database ended `SIGNOFF OPEN jxl_rf (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record`. The worst clock pin reads 48.6 ps at TT. The mutants stay at 25 of 30 against a bar of 26, listed in `signoff/pending`. Setup is +7.1 ps at SS and hold +8.4 ps at FF; DRC, LVS, IR drop, power, clocks, crossings, equivalence, both planted faults and the project's own checks pass. Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | +14.7 ps, no endpoint misses | [20](runs/20_apb_fixes.rst), d2f2141 |
-| Hold at SS and FF | WNS >= 0 | +6.7 ps at FF, the worst mode and corner, with the resets timed in shift mode | [20](runs/20_apb_fixes.rst), d2f2141 |
+| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | +7.1 ps, no endpoint misses | [21](runs/21_clock_pin_slew.rst), 929267d |
+| Hold at SS and FF | WNS >= 0 | +8.4 ps at FF, the worst mode and corner, with the resets timed in shift mode | [21](runs/21_clock_pin_slew.rst), 929267d |
 | Throughput | 265 Mpixel/s | 265.15 Mpixel/s (bench `workload`) | bench, 1c15cf0 |
 | Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width | [latency note](doc/latency.rst), 31b228f |
-| Placed cells | about 50,000; corrected by trial synthesis to about 106,000 synthesized at N = 3 (plan, Planned size) | 110,201 synthesized (sign-off's count); 112,106 at placement; 122,851 in the final database, taps and fill not counted | [20](runs/20_apb_fixes.rst), d2f2141 |
+| Placed cells | about 50,000; corrected by trial synthesis to about 106,000 synthesized at N = 3 (plan, Planned size) | 110,201 synthesized (sign-off's count); 112,106 at placement (run 20); 123,310 in the final database, taps and fill not counted | [21](runs/21_clock_pin_slew.rst), 929267d |
 | Outline | rectangle about 1.6:1 at 56% utilization; die at most 42,524 um2 | core 254.718 x 159.840 um, die 259.038 x 164.160 um (42,524 um2, aspect 1.594), fixed in `flow/config.tcl` | [09](runs/09_eco_routed.rst), 67ee020 |
-| SLVT share | at most 32% of cells | 0.7% of the final cells | [20](runs/20_apb_fixes.rst), d2f2141 |
+| SLVT share | at most 32% of cells | 0.7% of the final cells | [21](runs/21_clock_pin_slew.rst), 929267d |
 | Window and sigma fanout | at most 24 loads | at most 7 (synthesized netlist) | [02](runs/02_placement.rst), 957067b |
-| Scan | 8 chains, clocks not mixed | 8 chains, 11,458 flops; shift simulation on the final database passes on every chain | [20](runs/20_apb_fixes.rst), d2f2141 |
-| Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow; 0 detailed-route violations after the ECO, M2 to M7; no signal wire above 162.467 um | [20](runs/20_apb_fixes.rst), d2f2141 |
-| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.2% branches; 25 of 30 (open); control mutants 100% | [20](runs/20_apb_fixes.rst), d2f2141 |
-| DRC, LVS, IR drop, power | specification limits | pass; IR drop 0.64% on VDD and 0.88% on VSS, power 79.9 mW | [20](runs/20_apb_fixes.rst), d2f2141 |
-| Clock slew | at most 60 ps at TT | 85.6 ps on `u_pass2_lines.write_q/CLK`, 21 of 11,462 clock pins over (fails, open) | [20](runs/20_apb_fixes.rst), d2f2141 |
-| Signal slew and capacitance | Liberty limits | no pin over | [20](runs/20_apb_fixes.rst), d2f2141 |
+| Scan | 8 chains, clocks not mixed | 8 chains, 11,458 flops; shift simulation on the final database passes on every chain | [21](runs/21_clock_pin_slew.rst), 929267d |
+| Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow; 0 detailed-route violations after the ECO, M2 to M7; no signal wire above 162.467 um | [21](runs/21_clock_pin_slew.rst), 929267d |
+| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.2% branches; 25 of 30 (open); control mutants 100% | [21](runs/21_clock_pin_slew.rst), 929267d |
+| DRC, LVS, IR drop, power | specification limits | pass; IR drop 0.66% on VDD and 0.90% on VSS, power 80.1 mW | [21](runs/21_clock_pin_slew.rst), 929267d |
+| Clock slew | at most 60 ps at TT | 48.6 ps on `u_pass0_lines.capture_strobe[5]/CLK`, none of 11,462 clock pins over | [21](runs/21_clock_pin_slew.rst), 929267d |
+| Signal slew and capacitance | Liberty limits | no pin over | [21](runs/21_clock_pin_slew.rst), 929267d |
 
 The table above is the 1.06 GHz grade's. The 1.15 GHz grade (`GRADE=fast`, below) is not signed off either, and has not been built on the current RTL. In run 19, on the RTL of releases 1.0 and 1.1, one call of `make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--record` built it from an empty folder on commit 2b35b26 in 4 h 7 min, and its sign-off run ended `SIGNOFF OPEN jxl_rf_fast (not signed off)` with only the mutants open. The call itself failed on one of the project's own checks: the grade's LEF abstract blocks up to 163.949 um where release 1.0's blocks up to 162.467 um (below).
 
@@ -41,9 +41,10 @@ The table above is the 1.06 GHz grade's. The 1.15 GHz grade (`GRADE=fast`, below
 
 Closed:
 
-- Setup, hold, signal slew, port buffers, DRC, LVS, IR drop and power on the final database of run 20, built by `make signoff` from an empty folder on the current RTL.
+- Setup, hold, clock and signal slew, port buffers, DRC, LVS, IR drop and power on the final database of run 21, built by `make signoff` on the current RTL from the routing stage on, over run 20's earlier stages from an empty folder.
+- The clock slew miss of run 20: the routing stage gives the clock pins over 45 ps on the global routes buffers of their own, since the clock tree's placement estimates missed the routed slew of a channel leaf and of two root nets (plan, Routing and the ECO; run record 21).
 - The two APB defects of releases 1.0 and 1.1. `make reset-paths` (in CI) fails where a register without reset, or one that the other clock domain reads, takes a value through an asynchronously asserted reset, and the bench run `protocol_error` fails where an apply clears the protocol error. Both fail on the old RTL, and both defects are planted as sign-off faults, which the sign-off run of run 20 caught (run record 20).
-- The abstract of a new layout: both grades keep signal wires at or below 162.467 um, the top of release 1.0's abstract, and write its blockages to that height. Run 20's abstract equals release 1.0's in size, pins and blockages (run record 20).
+- The abstract of a new layout: both grades keep signal wires at or below 162.467 um, the top of release 1.0's abstract, and write its blockages to that height. The abstracts of runs 20 and 21 equal release 1.0's in size, pins and blockages (run records 20 and 21).
 - The slew miss of run 11: the ECO splits every net of 32 loads or more within 35% of the slew limit before its second routing (plan, Routing and the ECO).
 - Setup, hold, slew, port buffers, DRC, LVS, IR drop, power and throughput of the 1.15 GHz grade on the final database of run 19, made by one call of `make signoff GRADE=fast` from an empty folder: setup from -197.8 ps after routing in run 16b to +4.3 ps at sign-off, with resistance-aware global routing keeping the leaf clock nets off M2 and M3 (run records 18 and 19).
 - The outline is fixed, and the floorplan check holds it to the frozen figures and the die-area goal.
@@ -55,16 +56,15 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or in its run record:
 
-- Clock slew: 85.6 ps against 60 ps at TT on 21 clock pins of run 20, on three clock nets of 100 to 125 um whose wires dominate, so SLVT drivers do not mend them. The fix needs buffers in the clock tree stage and a build from that stage on (run record 20, `signoff/pending`).
 - Mutants: 25 of 30 caught against a bar of 26, and 83.3% against 85% at a release (run record 10 lists the attempts). The fast grade has the same RTL and bench, so the same draw and survivors, under its own row `jxl_rf_fast:mutants:all`.
 - Release 1.0 is not signed off (below).
-- The ECO's split step of the 1.06 GHz grade does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, then the worst setup path at +11.0 ps (run record 13). In run 20 that path reads 21.1 ps. The fast grade's ECO judges it (`eco_split_input_slack`).
-- The 1.15 GHz grade has not been built on the current RTL or with the keep-out above the core. Its last build, run 19, blocks every layer of its abstract up to 163.949 um against release 1.0's 162.467 um, from 70 signal nets routed above the core's top edge (run record 19).
+- The ECO's split step of the 1.06 GHz grade does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, then the worst setup path at +11.0 ps (run record 13). In run 21 that path reads 39.7 ps (a timing session on the final database with the views' SPEF at SS). The fast grade's ECO judges it (`eco_split_input_slack`).
+- The 1.15 GHz grade has not been built on the current RTL, with the keep-out above the core or with the routing stage's clock pin step. Its last build, run 19, blocks every layer of its abstract up to 163.949 um against release 1.0's 162.467 um, from 70 signal nets routed above the core's top edge (run record 19).
 - Release 1.1 is recorded but not signed off: its release run fails on the mutants (below).
 - After `apb_presetn` alone, the first `STATUS` access can read `busy`, `shadow_valid` and `protocol_error` as 0, because the status synchronizers are reset with the APB side. The interface states the window; the RTL is unchanged (design review C1).
-- The ECO stage's report line after the edits read -5,805.4 ps of setup in run 19's session, while a separate session on the stage's saved database read +5.2 ps (run record 19); the cause of the in-session figure was not traced. In run 20 the same line read +9.5 ps with 24 nets split, as many as in run 19.
+- The ECO stage's report line after the edits read -5,805.4 ps of setup in run 19's session, while a separate session on the stage's saved database read +5.2 ps (run record 19); the cause of the in-session figure was not traced. In run 20 the same line read +9.5 ps with 24 nets split, as many as in run 19, and in run 21 +6.2 ps with 23.
 - The scan chains carry 9,417 hold cells in the 1.06 GHz grade (run record 15) and 9,238 after the clock tree in the fast grade (run record 19). The chains are stitched by placement, and over 99.7% of their hops are 20 um long or less, so no placement order removes those cells: they come from the hold margin and from clock skew between neighbours. No order by clock arrival is written.
-- The timing-driven global placement of the 1.06 GHz grade weighs its nets by a worst slack of -5 ns, that of the eight APB inputs that load no cell, so, going by the placer's options and its log, its real paths get little extra weight (run record 16). The 1.06 GHz grade still places with it, run 20 included; the fast grade leaves those inputs untimed during global placement.
+- The timing-driven global placement of the 1.06 GHz grade weighs its nets by a worst slack of -5 ns, that of the eight APB inputs that load no cell, so, going by the placer's options and its log, its real paths get little extra weight (run record 16). The 1.06 GHz grade still places with it, runs 20 and 21 included; the fast grade leaves those inputs untimed during global placement.
 - The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO). A metal-only change after release would not keep the frozen wires.
 
 ## Release 1.0
@@ -137,7 +137,7 @@ It first checks that the two speed grades describe the same design at their two 
 
 Both configurations include `signoff/jxl_rf_common.toml`. The SDCs, synthesis and the project's own timing scripts take the `clk` period from `CLK_PERIOD_PS`, which make exports from the grade and the fast grade's functional mode sets in its `vars`; where it is unset, the functional SDC takes 943 ps. For example, `make signoff GRADE=fast` builds and signs the fast grade.
 
-The stages are `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `eco`, `eco-vt`, `finish` and `views`; each saves its database in `build/NAME/STAGE/` (NAME is `jxl_rf` or `jxl_rf_fast`) and is redone when the content of its inputs changes. The ECO stage (`flow/eco.tcl`, settings in `flow/config_eco.tcl`) fixes the last setup, hold, slew and port-buffer misses on the routed database, splits nets of many loads that lie near the slew limit, and lays every wire again from the guides; the Vt stage (`flow/eco_vt.tcl`) then gives SLVT twins, which keep outline, pins and wires, to drivers that routing left over the slew limit and to the logic of paths that it left below 5 ps of setup slack. `make views` writes the hand-off into `build/NAME/views/`: GDS, LEF abstract, netlist, Liberty at SS and FF, SPEF, the resolved SDC of each mode and the scan chain description, and reads each back (`flow/views_check.tcl`).
+The stages are `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `eco`, `eco-vt`, `finish` and `views`; each saves its database in `build/NAME/STAGE/` (NAME is `jxl_rf` or `jxl_rf_fast`) and is redone when the content of its inputs changes. Between global and detailed routing, the routing stage gives the clock pins of registers and clock gates whose slew at SS exceeds 45 ps on the global routes a clock buffer of their own (`clock_pin_*` in `flow/route.tcl`). The ECO stage (`flow/eco.tcl`, settings in `flow/config_eco.tcl`) fixes the last setup, hold, slew and port-buffer misses on the routed database, splits nets of many loads that lie near the slew limit, and lays every wire again from the guides; the Vt stage (`flow/eco_vt.tcl`) then gives SLVT twins, which keep outline, pins and wires, to drivers that routing left over the slew limit and to the logic of paths that it left below 5 ps of setup slack. `make views` writes the hand-off into `build/NAME/views/`: GDS, LEF abstract, netlist, Liberty at SS and FF, SPEF, the resolved SDC of each mode and the scan chain description, and reads each back (`flow/views_check.tcl`).
 
 `make signoff` builds to GDS and runs the whole sign-off beside the views and the project's own checks: the floorplan check on the placed database, fanout and SLVT share, the scan shift simulation on the final database (`scripts/scan_shift.py`), the reset path check, the four-state simulation, the latency note, the clock figures (`make clock-figures`), the worst paths (`make worst-paths`), the exception breakdown (`make exception-cover`) and the LEF footprint against release 1.0's (`make lef-footprint`). The sign-off configuration plants two faults, the defects of `tests/faults/`, which the reset path check and the bench must catch. `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
