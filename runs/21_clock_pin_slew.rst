@@ -31,7 +31,7 @@ Between global routing and its repairs, the routing stage now reads that slew an
 The build
 ---------
 
-``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on commit 929267d in a fresh clone, from 06:09 UTC, in a build folder holding copies of run 20's stages up to the clock tree (synthesis to clock tree, with their stamps). Their inputs are unchanged since run 20, so the call started at the routing stage. A CI rehearsal on a fresh clone of 929267d with an empty HOME ran beside the first minutes of the routing stage and passed in 413 s. The sign-off run of that call failed the clock check only on the two pending rows of the slew miss, which no longer applied. Commit 93c700c removes them, and ``make signoff-run THREADS=8 SIGNOFF_ARGS=--record`` on that commit ran the sign-off again on the same database.
+``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on commit 929267d in a fresh clone, from 06:09 UTC, in a build folder holding copies of run 20's stages up to the clock tree (synthesis to clock tree, with their stamps). Their inputs are unchanged since run 20, so the call started at the routing stage. A CI rehearsal on a fresh clone of 929267d with an empty HOME ran beside the first minutes of the routing stage and passed in 413 s. The sign-off run of that call failed the clock check only on the two pending rows of the slew miss, which no longer applied. Commit 93c700c removes them, and ``make signoff-run THREADS=8 SIGNOFF_ARGS=--record`` on that commit ran the sign-off again on the same database. A second CI rehearsal, on a fresh clone of c2b1a68 (this record's first commit) with an empty HOME and nothing else running, passed in 539 s.
 
 ============= ======== ===============================================================================
 Stage         Time (s) Result
