@@ -84,7 +84,7 @@ pass 1, ``u_pass1_lines.g_pair.u_sram1`` 263.2           -29.7          160.9   
 pass 2, ``u_pass2_lines.u_sram0``        268.4           -24.6          164.0           -12.4
 ======================================== =============== ============== =============== ==============
 
-Every SRAM leads its registers. The pass 0 SRAM ``u_pass0_lines.u_sram0`` has the smallest lead, 8.5 ps at SS, and its read path still has 583.2 ps of slack at SS (estimate). The parent sees only the port registers' arrival above.
+Every SRAM leads the mean of the ``clk`` registers. The pass 0 SRAM ``u_pass0_lines.u_sram0`` has the smallest lead, 8.5 ps at SS, and its read path still has 583.2 ps of slack at SS (estimate). The parent sees only the port registers' arrival above.
 
 For the 1.15 GHz grade, the same script on the final database of run 19 (commit 2b35b26) gives:
 
