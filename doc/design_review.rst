@@ -1,7 +1,7 @@
 Design review
 =============
 
-The block plan was reviewed twice against the requirements by reviewers who had no part in it. The crossing change, which registers the apply strobe and adds the clear of ``protocol_error``, was reviewed the same way (rows C), by reviewers who had only the requirements and the plan with its interface and integration notes. They worked concrete cases through the plan and reported the faults they could show. Every fault in rows R and S was fixed in the plan before the RTL was written, and each one has a bench run, a flow run or a CI check that fails without its fix. The faults of the crossing review were fixed in the documents, since the RTL already behaves as they now state. C1 stays open, and a C row names a bench run only where one covers the case. Bench runs are named as in :doc:`verification`.
+The block plan was reviewed twice against the requirements by reviewers who had no part in it. The crossing change, which registers the apply strobe and adds the clear of ``protocol_error``, was reviewed the same way (rows C), by reviewers who had only the requirements and the plan with its interface and integration notes. They worked concrete cases through the plan and reported the faults they could show. Every fault in rows R and S was fixed in the plan before the RTL was written, and each one has a bench run, a flow run or a CI check that fails without its fix. The faults of the crossing review were fixed in the documents, since the RTL already behaved as they now state, except C1, which is fixed in the RTL. A C row names a bench run only where one covers the case. Bench runs are named as in :doc:`verification`.
 
 ======= ======== ============================================================== ============================================================== =====================================
 Id      Severity Failing case                                                   Fix                                                            Covered by
@@ -51,10 +51,11 @@ S5      medium   After a misplaced ``pix_in_last`` the next strip entered at    
 S6      medium   A strip shorter than 8 rows advances the sigma bank counter    After a short strip the next strip waits with flush rows until bench ``protocol_error`` (two short strips,
                  by one block row, so the next strip's first block row can      the bank it will write is free, with ``pix_in_ready`` low      then a strip without apply), with
                  take the bank that pass 2 still reads for the strip before     so that no accepted pixel waits                                its latency figure
-C1      medium   After ``apb_presetn`` alone the first ``STATUS`` access can    None in the RTL. The interface states the window, and software :doc:`interface`, Resets. Open, bench
-                 read ``busy``, ``shadow_valid`` and ``protocol_error`` as 0    reads ``STATUS`` again before it trusts those bits             ``protocol_error`` polls ``STATUS``
-                 while the core holds 1, because the status synchronizers reset                                                                after that reset and does not check
-                 with the APB side                                                                                                             the first read
+C1      medium   After ``apb_presetn`` alone the first ``STATUS`` access can    The APB port stays in wait states for two more ``pclk`` cycles Bench ``protocol_error`` (``STATUS``
+                 read ``busy``, ``shadow_valid`` and ``protocol_error`` as 0    after its internal reset is released, until every synchronizer reads across, just after and in the
+                 while the core holds 1, because the status synchronizers reset from the core carries the core's value                         first ready cycle after
+                 with the APB side                                                                                                             ``apb_presetn``), sign-off fault
+                                                                                                                                               ``status_before_sync``
 C2      medium   ``apb_presetn`` withdraws a request that the core has seen and None in the RTL, where the core takes only a live request. The :doc:`interface`, Resets. Bench
                  not yet taken. The interface did not say whether               interface states that ``pix_in_ready`` rises again, the shadow ``reset_apb`` for a request seen
                  ``pix_in_ready`` stays low or the shadow loads                 is kept and software applies again                             during a strip, reasoning on the RTL

@@ -111,7 +111,7 @@ Resets
 Both resets assert asynchronously and release through two-flop synchronizers of their own clock, so ``rst_n`` and ``apb_presetn`` can assert and release at any time, alone or together; no sequencing between them is needed.
 
 - ``rst_n`` alone clears the pipeline, the FIFO, the strip counters and the protocol error bit, and makes the shadow configuration not valid. ``pix_in_ready`` and ``pix_out_valid`` fall in the cycle in which ``rst_n`` falls. After the release the block accepts no pixel until a configuration has been applied. The APB registers keep their values.
-- ``apb_presetn`` alone returns the APB registers to their reset values and withdraws a pending apply; the core keeps its shadow and its protocol error bit and goes on filtering. ``apb_pready`` falls in the cycle in which ``apb_presetn`` falls, and the port completes no transfer until the APB side's internal reset has been released.
+- ``apb_presetn`` alone returns the APB registers to their reset values and withdraws a pending apply; the core keeps its shadow and its protocol error bit and goes on filtering. ``apb_pready`` falls in the cycle in which ``apb_presetn`` falls and rises at the fifth ``pclk`` edge after ``apb_presetn`` rises, so the first transfer completes at the sixth edge or later.
 - Both together leave the block as after power-up: software writes the configuration and applies it.
 
 ``pix_in_ready``, ``pix_out_valid`` and ``apb_pready`` are gated by the asynchronously asserted internal reset. A neighbor that keeps running while the block's reset alone is asserted sees them fall at any point of its clock cycle, so it must be reset with the block, or the reset must be asserted synchronously to the neighbor's clock.

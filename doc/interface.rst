@@ -63,7 +63,7 @@ Address Name             Access Fields (reset value)
 
 The reset values are not JPEG XL's defaults. For JPEG XL's Gaborish weights w1 (edge) and w2 (corner), the ``GAB_*`` registers hold 1024 w1 / (1 + 4 w1 + 4 w2) and 1024 w2 / (1 + 4 w1 + 4 w2), which is 69 and 37 for its defaults. ``EPF_BORDER`` is JPEG XL's border SAD multiplier in Q2.6, 43 for its default of 2/3.
 
-Every access completes with no wait state, except while the APB side's internal reset is still held, when ``apb_pready`` stays low. ``apb_pslverr`` is raised, and a write has no effect, for:
+Every access completes with no wait state, except after ``apb_presetn``, when ``apb_pready`` stays low until the port is ready again (Resets). ``apb_pslverr`` is raised, and a write has no effect, for:
 
 - an address that is not in the table,
 - a write to a configuration register (0x008 to 0x038) or to ``CONTROL`` while ``apply_pending`` is set,
@@ -135,9 +135,8 @@ Both resets assert asynchronously and release through two-flop reset synchronize
 
 - The APB registers take their reset values, and a pending request is withdrawn. The transfer copy keeps its value, so the core either completes that apply, if it has already taken it, or does not take it at all. It never takes a mix of old and new values.
 - A request that the core has seen and not yet taken is withdrawn too. ``pix_in_ready`` rises again if the request held it low, the shadow keeps its value and no acknowledge is raised. Software applies again after the reset.
-- ``apb_pready`` falls in the cycle in which ``apb_presetn`` falls, and the APB port completes no transfer until the internal reset has been released.
+- ``apb_pready`` falls in the cycle in which ``apb_presetn`` falls. It rises again at the fifth ``pclk`` edge after ``apb_presetn`` rises, two edges after the internal reset is released, so the first transfer completes at the sixth edge or later. By then the synchronizers from the core, which are reset with the APB side, carry the core's values, so every read returns what the core holds.
 - The core keeps its shadow and ``protocol_error`` and goes on filtering. A clear of ``protocol_error`` that is still crossing is withdrawn, so the bit is either cleared or keeps its value.
-- The status synchronizers are reset with the APB side, so ``STATUS`` reads ``busy``, ``shadow_valid`` and ``protocol_error`` as 0 until two ``pclk`` cycles after the internal reset is released, whatever the core holds. A read returns the core's values when its access phase starts at the second ``pclk`` edge after ``apb_pready`` rises or later, so only the first access after the reset can read them as 0. Software that reads ``STATUS`` first after the reset reads it again before it trusts those bits.
 
 Test mode
 ---------

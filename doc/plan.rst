@@ -233,7 +233,7 @@ Every signal that crosses between ``clk`` and ``pclk`` passes a two-flop synchro
 Resets
 ------
 
-``rst_n`` (core) and ``apb_presetn`` (APB) assert asynchronously and are released through ``rf_reset_sync``. ``pix_in_ready``, ``pix_out_valid`` and ``apb_pready`` are gated by the asynchronously asserted internal reset, so that no port completes a transfer in the cycle in which its reset arrives. Every other flop is reset synchronously from the released reset, or has no reset (datapath, SRAM data, the configuration transfer copy), because ASAP7 scan flops have no asynchronous reset. The transfer copy and every register that the other clock domain reads take their load enables from flops, never through the asynchronously asserted reset. An enable that passed through it would change at each flop at a different time when the reset arrives close to a clock edge, and could load part of a word. The apply and clear strobes are flops for this reason, and the core's slot and apply decisions take the end of the reset hold from its flop. The internal core reset is held for 32 cycles after ``rst_n`` is released, with every clock gate open, so that the stage delay lines, which have no reset, are flushed with positions that give no output. What each reset does alone is given in :doc:`interface`.
+``rst_n`` (core) and ``apb_presetn`` (APB) assert asynchronously and are released through ``rf_reset_sync``. ``pix_in_ready``, ``pix_out_valid`` and ``apb_pready`` are gated by the asynchronously asserted internal reset, so that no port completes a transfer in the cycle in which its reset arrives. The APB port then stays in wait states for two ``pclk`` cycles after its internal reset is released, until the synchronizers from the core, which that reset clears, carry the core's values. Every other flop is reset synchronously from the released reset, or has no reset (datapath, SRAM data, the configuration transfer copy), because ASAP7 scan flops have no asynchronous reset. The transfer copy and every register that the other clock domain reads take their load enables from flops, never through the asynchronously asserted reset. An enable that passed through it would change at each flop at a different time when the reset arrives close to a clock edge, and could load part of a word. The apply and clear strobes are flops for this reason, and the core's slot and apply decisions take the end of the reset hold from its flop. The internal core reset is held for 32 cycles after ``rst_n`` is released, with every clock gate open, so that the stage delay lines, which have no reset, are flushed with positions that give no output. What each reset does alone is given in :doc:`interface`.
 
 Test
 ----

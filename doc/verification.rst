@@ -51,13 +51,21 @@ Run                Case                                                 Bench be
 ``protocol_error`` case ``last`` (``+case=last``)                       input paced, output unstalled. B's configuration is applied
                    (W = 16, A ends at row 20 column 5, then B, C of 4   during A, so the core takes it after A's drain.
                    rows, E of 3 rows and D of 8 rows without apply)     ``protocol_error`` must read 1 once ``apply_pending`` clears,
-                                                                        on three later reads and after an ``apb_presetn`` pulse, and 0
-                                                                        from the read after software writes 1 to ``STATUS`` bit 3
-                                                                        (three writes back to back). A ``STATUS`` write of 0x7 changes
-                                                                        nothing. B, C, E and D then run back to back, and a read after
-                                                                        B shows 0. ``rst_n`` after D clears the bit, and an apply
-                                                                        written while ``rst_n`` is held, with a ``STATUS`` write beside
-                                                                        it, is taken after the release
+                                                                        on three later reads and on the first read after an
+                                                                        ``apb_presetn`` pulse. A ``STATUS`` write of 0x7 changes
+                                                                        nothing. B then stops after W + 3 pixels, and once ``STATUS``
+                                                                        reads 0xD, 13 ``apb_presetn`` pulses of 1 to 3 cycles follow,
+                                                                        each with a ``STATUS`` read that waits in its access phase
+                                                                        across the reset, is set up 0 to 4 cycles after the release, or
+                                                                        is set up in the first cycle in which ``apb_pready`` is high.
+                                                                        That read and the next must return 0xD. The bit reads 0 from
+                                                                        the read after software writes 1 to ``STATUS`` bit 3 (three
+                                                                        writes back to back). B goes on, C, E and D follow back to
+                                                                        back, and a read after B shows 0. The pixels accepted before B
+                                                                        goes on are left out of ``latency_slack_cycles``. ``rst_n``
+                                                                        after D clears the bit, and an apply written while ``rst_n`` is
+                                                                        held, with a ``STATUS`` write beside it, is taken after the
+                                                                        release
 ``reset_core``     A, B and C with W = 16, each applied                 ``rst_n`` in the middle of A with ``pix_out_ready`` held low;
                                                                         a pixel offered in the first cycle after the reset ends must
                                                                         wait for the apply; B and C then compared in full; A compared
@@ -84,5 +92,9 @@ Known weaknesses
 
 - Latency is printed as a figure and checked by sign-off only. No run fails when a pixel takes longer than 28 W + 120 cycles.
 - No run bounds how long ``pix_in_ready`` stays low between strips.
+- The core's status is held still around the ``apb_presetn`` pulses of the ``protocol_error`` run, so no run reads a status bit that changes while the APB side is in reset or just after its release.
+- No run checks the edge at which ``apb_pready`` rises after ``apb_presetn``. A transfer may wait up to 16 cycles, the bench's APB wait limit.
+- The three clears of the ``protocol_error`` run are written while B is stopped with ``busy`` set, so no run clears ``protocol_error`` with the core idle.
+- The second ``STATUS`` read after each ``apb_presetn`` pulse of that run has not been seen to fail, since it also returned 0xD on the RTL before the port waited for the status synchronizers.
 - The wait for a busy sigma bank is described in :doc:`plan` only, not among the requests of :doc:`interface`.
 - Five of the 30 mutants of the full draw survive. Survivors 11 and 19 change no port in any cycle, found by reasoning on the RTL and by a random simulation that is not kept in the repository. The reasons for all five are in ``signoff/pending``.

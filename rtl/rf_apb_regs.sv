@@ -62,19 +62,23 @@ module rf_apb_regs
   );
 
   // PORT READY
+  logic [2:0] release_delay;
   logic reset_done;
   logic port_ready;
   logic access_done;
 
-  // The port stays one cycle longer in wait states than the internal reset, so that the
-  // response registers below are loaded for an access that waited through the reset.
+  // The synchronizers of this port and of the crossing are cleared with the port, so the port
+  // waits in wait states until they have sampled the core, two cycles after the internal reset,
+  // and one cycle more, so that the response registers below are loaded from their outputs.
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
-      reset_done <= 1'b0;
+      release_delay <= '0;
     end else begin
-      reset_done <= 1'b1;
+      release_delay <= {release_delay[1:0], 1'b1};
     end
   end
+
+  assign reset_done = release_delay[2];
 
   assign port_ready = rst_n & reset_done;
 

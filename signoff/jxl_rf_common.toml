@@ -79,7 +79,7 @@ names = ["apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]",
 reason = "No register has a field above bit 25, and bits that are not listed read as zero"
 
 # FAULTS
-# The two defects that the reset path check and the protocol_error run were written for
+# The defects that the reset path check and the protocol_error run were written for
 [[fault]]
 patch = "tests/faults/copy_enable_through_reset.patch"
 command = "make reset-paths"
@@ -87,4 +87,8 @@ says = "VIOLATION u_cfg_cdc.transfer"
 
 [[fault]]
 patch = "tests/faults/error_cleared_by_apply.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_before_sync.patch"
 fails = "bench"

@@ -52,6 +52,13 @@ module jxl_rf_tb;
     PACE_RANDOM
   } pace_t;
 
+  // STATUS READS AROUND AN APB RESET
+  typedef enum int {
+    READ_WAITING,
+    READ_AT_RELEASE,
+    READ_AT_READY
+  } reset_read_t;
+
   // PORTS
   logic clk;
   logic rst_n;
@@ -149,6 +156,7 @@ module jxl_rf_tb;
   int last_out_cycle;
   int out_pixels;
   int min_slack;
+  int latency_first;  // first pixel that counts toward the latency figure
 
   // CLOCKS
   initial begin
@@ -373,7 +381,7 @@ module jxl_rf_tb;
     end
 
     slack = 28 * strip_width[strip] + 120 - (cycle - in_cycle[out_next]);
-    if (slack < min_slack) begin
+    if (out_next >= latency_first && slack < min_slack) begin
       min_slack = slack;
     end
     if (out_pixels == 0) begin
@@ -588,8 +596,8 @@ module jxl_rf_tb;
     return $urandom_range(2 * strip_width[strip] + 7, 1);
   endfunction
 
-  task automatic send_strip(input int strip);
-    for (int i = 0; i < strip_count[strip]; i++) begin
+  task automatic send_strip(input int strip, input int first = 0);
+    for (int i = first; i < strip_count[strip]; i++) begin
       if (abort_input) begin
         return;
       end
@@ -683,6 +691,116 @@ module jxl_rf_tb;
     expect_status(1'b0, 1'b0, 1'b0, 1'b0);
   endtask
 
+  // APB RESET WITH STATUS READS
+  function automatic string cycles_text(input int count);
+    if (count == 1) begin
+      return "1 cycle";
+    end
+    return $sformatf("%0d cycles", count);
+  endfunction
+
+  task automatic apb_start_status_read();
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDRESS_STATUS;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+  endtask
+
+  // apb_presetn is low at low_cycles rising edges of pclk and changes away from both edges. The first read either
+  // waits in its access phase when the reset falls, is set up setup_delay cycles after the release, or is set up
+  // in the first cycle in which apb_pready is high. It and the read after it must return expected.
+  task automatic apb_reset_status_read(input reset_read_t kind, input int low_cycles, input int setup_delay,
+                                       input logic [31:0] expected);
+    string what;
+    logic [31:0] data;
+    logic error;
+    int waits;
+
+    case (kind)
+      READ_WAITING: what = "STATUS read waiting across apb_presetn";
+      READ_AT_RELEASE: begin
+        if (setup_delay == 0) begin
+          what = "STATUS read set up as apb_presetn rose";
+        end else begin
+          what = $sformatf("STATUS read set up %s after apb_presetn rose", cycles_text(setup_delay));
+        end
+      end
+      default: what = "STATUS read set up as apb_pready first rose after apb_presetn";
+    endcase
+    what = $sformatf("%s (low for %s)", what, cycles_text(low_cycles));
+
+    while (apb_busy) begin
+      @(negedge apb_pclk);
+    end
+    apb_busy = 1'b1;
+    @(negedge apb_pclk);
+    if (kind == READ_WAITING) begin
+      apb_start_status_read();
+    end
+
+    // Fall before the rising edge that would complete a waiting read, otherwise just after a rising edge
+    #(kind == READ_WAITING ? 3.3 : 6.4);
+    apb_presetn = 1'b0;
+    #0.001;
+    if (apb_pready) begin
+      fail($sformatf("%s: apb_pready still high just after apb_presetn fell", what));
+    end
+    repeat (low_cycles) begin
+      @(posedge apb_pclk);
+    end
+    #7.7;
+    apb_presetn = 1'b1;
+
+    // Setup phase after the release
+    if (kind == READ_AT_RELEASE) begin
+      repeat (setup_delay) begin
+        @(negedge apb_pclk);
+      end
+      apb_start_status_read();
+    end else if (kind == READ_AT_READY) begin
+      waits = 0;
+      while (!apb_pready) begin
+        @(negedge apb_pclk);
+        waits++;
+        if (waits > APB_WAIT_LIMIT) begin
+          abandon($sformatf("%s: apb_pready still low after %0d cycles", what, waits));
+        end
+      end
+      apb_start_status_read();
+    end
+
+    waits = 0;
+    forever begin
+      @(posedge apb_pclk);
+      if (apb_pready) begin
+        break;
+      end
+      waits++;
+      if (waits > APB_WAIT_LIMIT) begin
+        abandon($sformatf("%s: no apb_pready after %0d cycles", what, waits));
+      end
+    end
+    data = apb_prdata;
+    error = apb_pslverr;
+    @(negedge apb_pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_idle_time = $realtime;
+    apb_busy = 1'b0;
+
+    if (data !== expected || error !== 1'b0) begin
+      fail($sformatf("%s: expected %08h got %08h, apb_pslverr %0d", what, expected, data, error));
+    end
+
+    // The next read, back to back
+    apb_read(ADDRESS_STATUS, data, 1'b0);
+    if (data !== expected) begin
+      fail($sformatf("read after the %s: expected %08h got %08h", what, expected, data));
+    end
+  endtask
+
   // RUN APPLY
   // B's apply is written while A streams and taken at A's end. C is applied after another apply made in B's drain.
   task automatic run_apply();
@@ -760,12 +878,14 @@ module jxl_rf_tb;
 
   // RUN PROTOCOL_ERROR
   // A ends off column W-1 while the apply written during A is pending, so the core takes that apply
-  // only after A's error is set. The bit must survive the apply, later reads and an APB reset, and
-  // clear only on a STATUS write or rst_n. B, C, E and D then run back to back as in the case, and
-  // rst_n follows with an apply written while the core is held in reset.
+  // only after A's error is set. The bit must survive the apply, later reads and APB resets, and
+  // clear only on a STATUS write or rst_n. B stops after W + 3 pixels for reads around APB resets,
+  // goes on, and C, E and D follow back to back as in the case. rst_n follows with an apply written
+  // while the core is held in reset.
   task automatic run_protocol_error();
     logic [31:0] status;
     int last;
+    int stop;
 
     last = strip_total - 1;
     if (strip_total < 4 || !strip_is_faulty(0) || strip_is_faulty(1) || strip_flags[1][0] || strip_flags[2][0]) begin
@@ -811,22 +931,51 @@ module jxl_rf_tb;
       @(negedge apb_pclk);
     end
     apb_presetn = 1'b1;
-    wait_status_bit(STATUS_PROTOCOL_ERROR, 1'b1, "protocol_error cleared by apb_presetn");
+
+    // The first read after the release already returns the core's bits
+    apb_read(ADDRESS_STATUS, status, 1'b0);
+    if (status !== 32'hC) begin
+      fail($sformatf("first STATUS read after an apb_presetn pulse with the core idle: expected 0000000c got %08h", status));
+    end
     expect_status(1'b0, 1'b0, 1'b1, 1'b1);
     apb_write(ADDRESS_STATUS, 32'h0000_0007, 1'b0);
     expect_status(1'b0, 1'b0, 1'b1, 1'b1);
+
+    // B stopped with pixels inside, so the core holds busy as well
+    stop = strip_width[1] + 3;
+    for (int i = 0; i < stop; i++) begin
+      offer_pixel(strip_first[1] + i);
+    end
+    wait_status_bit(STATUS_BUSY, 1'b1, "busy not set with B stopped after W + 3 pixels");
+    expect_status(1'b1, 1'b0, 1'b1, 1'b1);
+
+    // Every read that completes after an APB reset returns the core's status
+    for (int cycles = 1; cycles <= 3; cycles++) begin
+      apb_reset_status_read(READ_WAITING, cycles, 0, 32'hD);
+      apb_reset_status_read(READ_AT_RELEASE, cycles, 0, 32'hD);
+      apb_reset_status_read(READ_AT_READY, cycles, 0, 32'hD);
+    end
+    for (int delay = 1; delay <= 4; delay++) begin
+      apb_reset_status_read(READ_AT_RELEASE, 2, delay, 32'hD);
+    end
 
     // Cleared by software. Of three clears back to back, the last arrives while the first one's
     // handshake returns.
     repeat (3) begin
       apb_write(ADDRESS_STATUS, 32'h0000_0008, 1'b0);
     end
-    expect_status(1'b0, 1'b0, 1'b1, 1'b0);
+    expect_status(1'b1, 1'b0, 1'b1, 1'b0);
     protocol_error_expected = 1'b0;
 
-    // B is whole and leaves the bit at 0, read before C ends
+    // The stop lengthens the latency of the pixels accepted before it ends, so they leave the figure
+    latency_first = in_next;
+
+    // B goes on, is whole and leaves the bit at 0, read before C ends
     fork
-      run_strips(1, strip_total);
+      begin
+        send_strip(1, stop);
+        run_strips(2, strip_total);
+      end
       begin
         wait (in_next >= strip_first[2]);
         wait_cycles(80);
@@ -1117,6 +1266,7 @@ module jxl_rf_tb;
     error_count = 0;
     cycle_limit = 200000;
     resume_index = 0;
+    latency_first = 0;
     next_offer_cycle = 0;
     output_ready_random = 1'b0;
 

@@ -8,7 +8,7 @@ Placed cells of the final database of run 21 (commit 929267d) by unit, routing l
 
 ## Status
 
-The design is not signed off. The current RTL mends two defects of the APB side that releases 1.0 and 1.1 carry: a configuration torn by `apb_presetn` close to the end of an apply write, and a protocol error cleared by an apply before software could read it (`STATUS.protocol_error` is now write-1-to-clear). Run 20 laid out the 1.06 GHz grade on that RTL from an empty folder and failed the clock slew check (85.6 ps against 60 ps at TT on 21 of 11,462 clock pins). Run 21 adds a step to the routing stage that buffers the clock pins whose slew exceeds 45 ps on the global routes, and rebuilt the grade from the routing stage on with `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit 929267d, over run 20's stages up to the clock tree, whose inputs are unchanged (run record 21). With the clock rows taken out of `signoff/pending` (commit 93c700c), `make signoff-run THREADS=8 SIGNOFF_ARGS=--record` on the same database ended `SIGNOFF OPEN jxl_rf (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record`. The worst clock pin reads 48.6 ps at TT. The mutants stay at 25 of 30 against a bar of 26, listed in `signoff/pending`. Setup is +7.1 ps at SS and hold +8.4 ps at FF; DRC, LVS, IR drop, power, clocks, crossings, equivalence, both planted faults and the project's own checks pass. Figures that rest on the SRAM's typical-only model are estimates.
+The design is not signed off. The current RTL mends three defects of the APB side that releases 1.0 and 1.1 carry: a configuration torn by `apb_presetn` close to the end of an apply write, a protocol error cleared by an apply before software could read it (`STATUS.protocol_error` is now write-1-to-clear), and a first `STATUS` read after `apb_presetn` that returned `busy`, `shadow_valid` and `protocol_error` as 0 (design review C1). The third mend holds `apb_pready` low for two more `pclk` cycles after the APB side's internal reset, and the layout figures below are of the RTL before it; the current RTL has not been laid out. Run 20 laid out the 1.06 GHz grade on the RTL with the first two mends from an empty folder and failed the clock slew check (85.6 ps against 60 ps at TT on 21 of 11,462 clock pins). Run 21 adds a step to the routing stage that buffers the clock pins whose slew exceeds 45 ps on the global routes, and rebuilt the grade from the routing stage on with `make signoff THREADS=8 SIGNOFF_ARGS=--record` on commit 929267d, over run 20's stages up to the clock tree, whose inputs are unchanged (run record 21). With the clock rows taken out of `signoff/pending` (commit 93c700c), `make signoff-run THREADS=8 SIGNOFF_ARGS=--record` on the same database ended `SIGNOFF OPEN jxl_rf (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record`. The worst clock pin reads 48.6 ps at TT. The mutants stay at 25 of 30 against a bar of 26, listed in `signoff/pending`. Setup is +7.1 ps at SS and hold +8.4 ps at FF; DRC, LVS, IR drop, power, clocks, crossings, equivalence, both planted faults and the project's own checks pass. Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -43,7 +43,7 @@ Closed:
 
 - Setup, hold, clock and signal slew, port buffers, DRC, LVS, IR drop and power on the final database of run 21, built by `make signoff` on the current RTL from the routing stage on, over run 20's earlier stages from an empty folder.
 - The clock slew miss of run 20: the routing stage gives the clock pins over 45 ps on the global routes buffers of their own, since the clock tree's placement estimates missed the routed slew of a channel leaf and of two root nets (plan, Routing and the ECO; run record 21).
-- The two APB defects of releases 1.0 and 1.1. `make reset-paths` (in CI) fails where a register without reset, or one that the other clock domain reads, takes a value through an asynchronously asserted reset, and the bench run `protocol_error` fails where an apply clears the protocol error. Both fail on the old RTL, and both defects are planted as sign-off faults, which the sign-off run of run 20 caught (run record 20).
+- The three APB defects of releases 1.0 and 1.1. `make reset-paths` (in CI) fails where a register without reset, or one that the other clock domain reads, takes a value through an asynchronously asserted reset. The bench run `protocol_error` fails where an apply clears the protocol error, and where a `STATUS` read that completes after `apb_presetn` does not return what the core holds. Each fails on the old RTL, and each defect is planted as a sign-off fault. The sign-off run of run 20 caught the first two.
 - The abstract of a new layout: both grades keep signal wires at or below 162.467 um, the top of release 1.0's abstract, and write its blockages to that height. The abstracts of runs 20 and 21 equal release 1.0's in size, pins and blockages (run records 20 and 21).
 - The slew miss of run 11: the ECO splits every net of 32 loads or more within 35% of the slew limit before its second routing (plan, Routing and the ECO).
 - Setup, hold, slew, port buffers, DRC, LVS, IR drop, power and throughput of the 1.15 GHz grade on the final database of run 19, made by one call of `make signoff GRADE=fast` from an empty folder: setup from -197.8 ps after routing in run 16b to +4.3 ps at sign-off, with resistance-aware global routing keeping the leaf clock nets off M2 and M3 (run records 18 and 19).
@@ -61,7 +61,6 @@ Open, each with its figure in `signoff/pending` or in its run record:
 - The ECO's split step of the 1.06 GHz grade does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, then the worst setup path at +11.0 ps (run record 13). In run 21 that path reads 39.7 ps (a timing session on the final database with the views' SPEF at SS). The fast grade's ECO judges it (`eco_split_input_slack`).
 - The 1.15 GHz grade has not been built on the current RTL, with the keep-out above the core or with the routing stage's clock pin step. Its last build, run 19, blocks every layer of its abstract up to 163.949 um against release 1.0's 162.467 um, from 70 signal nets routed above the core's top edge (run record 19).
 - Release 1.1 is recorded but not signed off: its release run fails on the mutants (below).
-- After `apb_presetn` alone, the first `STATUS` access can read `busy`, `shadow_valid` and `protocol_error` as 0, because the status synchronizers are reset with the APB side. The interface states the window; the RTL is unchanged (design review C1).
 - The ECO stage's report line after the edits read -5,805.4 ps of setup in run 19's session, while a separate session on the stage's saved database read +5.2 ps (run record 19); the cause of the in-session figure was not traced. In run 20 the same line read +9.5 ps with 24 nets split, as many as in run 19, and in run 21 +6.2 ps with 23.
 - The scan chains carry 9,417 hold cells in the 1.06 GHz grade (run record 15) and 9,238 after the clock tree in the fast grade (run record 19). The chains are stitched by placement, and over 99.7% of their hops are 20 um long or less, so no placement order removes those cells: they come from the hold margin and from clock skew between neighbours. No order by clock arrival is written.
 - The timing-driven global placement of the 1.06 GHz grade weighs its nets by a worst slack of -5 ns, that of the eight APB inputs that load no cell, so, going by the placer's options and its log, its real paths get little extra weight (run record 16). The 1.06 GHz grade still places with it, runs 20 and 21 included; the fast grade leaves those inputs untimed during global placement.
@@ -69,7 +68,7 @@ Open, each with its figure in `signoff/pending` or in its run record:
 
 ## Release 1.0
 
-Release 1.0 is recorded but not signed off. Its RTL has the two APB defects that commits b6f3776 and eab546f mend (Status).
+Release 1.0 is recorded but not signed off. Its RTL has the three APB defects that the current RTL mends (Status).
 
 - Release commit: f1fb6d1 for the RTL, constraints and flow. The commits after it change only documents, run records, the record of figures and the pending list.
 - Release database: the final database of the clean build of run 12, which gives the figures above (run record 12).
@@ -79,7 +78,7 @@ Release 1.0 is recorded but not signed off. Its RTL has the two APB defects that
 
 ## Release 1.1
 
-Release 1.1 adds the 1.15 GHz grade, `jxl_rf_fast`, of the same RTL, outline and pins as release 1.0. It is recorded but not signed off. Its RTL is release 1.0's, with the same two APB defects.
+Release 1.1 adds the 1.15 GHz grade, `jxl_rf_fast`, of the same RTL, outline and pins as release 1.0. It is recorded but not signed off. Its RTL is release 1.0's, with the same three APB defects.
 
 - Commit: 2b35b26 for the RTL, constraints and flow of the 1.15 GHz grade. The 1.06 GHz grade was last rebuilt in full on commit 25f1c64 and to the clock tree on ad1fca1, both equal to release 1.0 (run record 17); the flow changes after ad1fca1 are comments and settings that stay off for that grade, and it has not been rebuilt on 2b35b26.
 - Commit 0a23105, after it, adds the fast grade's routing keep-out above the core and the abstract's blockage height (open items below), so a build of the fast grade on later commits is not release 1.1's database; none has been built yet.
@@ -139,6 +138,6 @@ Both configurations include `signoff/jxl_rf_common.toml`. The SDCs, synthesis an
 
 The stages are `make synth`, `floorplan`, `pdn`, `global-place`, `place`, `cts`, `route`, `eco`, `eco-vt`, `finish` and `views`; each saves its database in `build/NAME/STAGE/` (NAME is `jxl_rf` or `jxl_rf_fast`) and is redone when the content of its inputs changes. Between global and detailed routing, the routing stage gives the clock pins of registers and clock gates whose slew at SS exceeds 45 ps on the global routes a clock buffer of their own (`clock_pin_*` in `flow/route.tcl`). The ECO stage (`flow/eco.tcl`, settings in `flow/config_eco.tcl`) fixes the last setup, hold, slew and port-buffer misses on the routed database, splits nets of many loads that lie near the slew limit, and lays every wire again from the guides; the Vt stage (`flow/eco_vt.tcl`) then gives SLVT twins, which keep outline, pins and wires, to drivers that routing left over the slew limit and to the logic of paths that it left below 5 ps of setup slack. `make views` writes the hand-off into `build/NAME/views/`: GDS, LEF abstract, netlist, Liberty at SS and FF, SPEF, the resolved SDC of each mode and the scan chain description, and reads each back (`flow/views_check.tcl`).
 
-`make signoff` builds to GDS and runs the whole sign-off beside the views and the project's own checks: the floorplan check on the placed database, fanout and SLVT share, the scan shift simulation on the final database (`scripts/scan_shift.py`), the reset path check, the four-state simulation, the latency note, the clock figures (`make clock-figures`), the worst paths (`make worst-paths`), the exception breakdown (`make exception-cover`) and the LEF footprint against release 1.0's (`make lef-footprint`). The sign-off configuration plants two faults, the defects of `tests/faults/`, which the reset path check and the bench must catch. `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
+`make signoff` builds to GDS and runs the whole sign-off beside the views and the project's own checks: the floorplan check on the placed database, fanout and SLVT share, the scan shift simulation on the final database (`scripts/scan_shift.py`), the reset path check, the four-state simulation, the latency note, the clock figures (`make clock-figures`), the worst paths (`make worst-paths`), the exception breakdown (`make exception-cover`) and the LEF footprint against release 1.0's (`make lef-footprint`). The sign-off configuration plants three faults, the defects of `tests/faults/`, which the reset path check and the bench must catch. `make vectors` rewrites the bench vectors from the model, and `python3 -m pytest model` tests the model. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 `build/` holds every generated file and may be a link to a cache folder.
