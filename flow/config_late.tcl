@@ -63,9 +63,11 @@ set route_layer_adjustments {
     M7 0.20
 }
 set congestion_iterations 100
-# Resistance-aware layer assignment (global_route -resistance_aware): off for the 1.06 GHz
-# grade, as released.
-set route_resistance_aware 0
+# Resistance-aware layer assignment (global_route -resistance_aware). Without it the leaf
+# clock nets of the pass 0 clock lie largely on M2 and M3, and the nets of its tree detour
+# round the SRAM row. On run 22's clock tree the global routes then put setup at -299.8 ps
+# and hold at -248.9 ps before repair (run records 18 and 22).
+set route_resistance_aware 1
 # Keep-out over the band between the core's top edge (162.0 um) and the die's (164.16 um):
 # no signal wire runs above 162.467 um, the top of release 1.0's abstract, in the routing
 # stage and the ECO, so that a new layout of either grade drops into the released envelope.
