@@ -33,17 +33,3 @@ set eco_split_input_slack 30
 # SS. The 200 worst failing endpoints before repair are looked at.
 set inner_skew_endpoints 200
 set inner_skew_reserve 30
-
-# GLOBAL ROUTE
-# In run 16b's routed database the clock nets between clock buffers kept to the clock
-# layers (M4 to M7), but the leaf nets lay largely on M2 and M3, whose resistance per um is
-# about twice that of M5 (route guides read from the database; the router's source is not
-# on the machine). clknet_leaf_21_run_clk[1] ran 125 um, mostly on M2 and M3, and its
-# 20 registers were clocked 87.5 ps later at SS with extracted parasitics than after the
-# tree; eight more leaf nets of the pass 0 clock were 35 to 57 ps late. Global-route
-# parasitics put setup at -256.0 ps and hold at -103.6 ps before repair, and the hold
-# buffers that followed took the reset path into u_pass0_lines.pixel_strobe[1] to -197.8 ps
-# after routing. With resistance-aware layer assignment on the same database, global-route
-# parasitics read -38.9 ps setup and +10.3 ps hold before repair, and none of those leaf
-# nets ran late (run record 18).
-set route_resistance_aware 1
