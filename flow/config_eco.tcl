@@ -8,8 +8,11 @@ set eco_setup_margin 5
 set eco_setup_rounds 8
 set eco_setup_paths 10
 
-# Slew: rounds of driver upsizing.
+# Slew: rounds of driver upsizing, against a limit this many percent below the cells' own.
+# In run 22 the loads of a pass 0 channel register read under the limit here after its
+# SLVT swap, and 322.3 ps against 320 ps at sign-off after the second routing.
 set eco_slew_rounds 3
+set eco_slew_margin 5
 
 # Hold at the fast corner: a delay cell goes ahead of each endpoint below the margin, where
 # the endpoint's setup slack keeps the reserve after it.

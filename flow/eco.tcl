@@ -207,6 +207,29 @@ for {set round 1} {$round <= $eco_setup_rounds} {incr round} {
 # SLEW
 # The driver of each net with a slew miss takes the next drive strength of its family, or
 # failing that its SLVT twin. A larger cell is legalized and its nets are routed again.
+# The rounds judge the cells against a limit eco_slew_margin percent below their own, set
+# on the design, because the second routing below moves every slew. The cells' pins share
+# one limit in their Liberty, and the design's limit is lifted after the rounds.
+set cell_slew_limits {}
+foreach file [kit_liberty SS] {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set found [regexp -all -inline {[^_]max_transition\s*:\s*([0-9.]+)} $text]
+    if {![llength $found]} {
+        error "$file gives no pin a max_transition"
+    }
+    foreach {match limit} $found {
+        dict set cell_slew_limits $limit 1
+    }
+}
+if {[dict size $cell_slew_limits] != 1} {
+    error "The cell libraries give slew limits [dict keys $cell_slew_limits], one expected"
+}
+set cell_slew_limit [lindex [dict keys $cell_slew_limits] 0]
+set_max_transition [expr {$cell_slew_limit * (100 - $eco_slew_margin) / 100.0}] [current_design]
+note [format "Slew rounds judge against %.1f ps, %d%% below the cells' %.1f ps" \
+    [expr {$cell_slew_limit * (100 - $eco_slew_margin) / 100.0}] $eco_slew_margin $cell_slew_limit]
 proc slew_violators {} {
     global out top
     set pins {}
@@ -272,6 +295,8 @@ for {set round 1} {$round <= $eco_slew_rounds} {incr round} {
         break
     }
 }
+note "Slew pins within the margin after the rounds: [llength [slew_violators]]"
+set_max_transition 1e6 [current_design]
 note "Slew pins over the limit after the rounds: [llength [slew_violators]]"
 
 # SLEW MARGIN FOR THE SECOND ROUTING
