@@ -5,7 +5,7 @@ jxl_rf integration notes
 
 The 1.15 GHz grade, ``jxl_rf_fast`` (``clk`` at 870 ps), has the same RTL, outline and pins; ``make views GRADE=fast`` writes its hand-off into ``build/jxl_rf_fast/views/``, with the same file names. Both grades keep their signal wires at or below 162.467 um and block their abstract to that height, as release 1.0 did. The 1.15 GHz grade has not been built that way yet: its last build, run 19, blocks every layer up to 163.949 um, so a parent that may take that build keeps its own wires out of the block's top 2.2 um as well as the rest of the block.
 
-Unless a run is named, the measured figures below come from the final database of run 21 (commit 929267d), the 1.06 GHz grade on the current RTL, which keeps run 09's outline and pins. Figures that rest on the SRAM's typical-only model are estimates: every timing figure of a path through an SRAM, and the SRAM clock pins' arrival.
+Unless a run is named, the measured figures below come from the final database of run 23 (commit 3fa75a8), the 1.06 GHz grade on the current RTL, which keeps run 09's outline and pins. Figures that rest on the SRAM's typical-only model are estimates: every timing figure of a path through an SRAM, and the SRAM clock pins' arrival.
 
 Pins
 ----
@@ -45,30 +45,30 @@ Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R`` and every output 
 Supplies and IR drop
 --------------------
 
-``VDD`` and ``VSS`` are on M9 at the top of the block's grid: follow-pins on M1 and M2, straps on M5, M6, M8 and M9, and M7 for via stacks. The static IR-drop limit of the specification is 3% for the block and the parent's grid together, since their drops add. The block's own drop, with ideal supplies on its 12 M9 pin shapes of each net, is 0.66% on ``VDD`` and 0.90% on ``VSS`` (sign-off of run 21, switching power of the bench's workload), so the parent may use 2.1% of the supply at the macro's pins. The block takes 80.1 mW in the bench's workload at the typical corner, 35.7 mW of it in the six SRAMs (estimate), by the same sign-off.
+``VDD`` and ``VSS`` are on M9 at the top of the block's grid: follow-pins on M1 and M2, straps on M5, M6, M8 and M9, and M7 for via stacks. The static IR-drop limit of the specification is 3% for the block and the parent's grid together, since their drops add. The block's own drop, with ideal supplies on its 12 M9 pin shapes of each net, is 0.65% on ``VDD`` and 0.80% on ``VSS`` (sign-off of run 23, switching power of the bench's workload), so the parent may use 2.2% of the supply at the macro's pins. The block takes 80.1 mW in the bench's workload at the typical corner, 35.8 mW of it in the six SRAMs (estimate), by the same sign-off.
 
 The 1.15 GHz grade drops 0.93% on ``VDD`` and 1.10% on ``VSS`` and takes 86.2 mW, 37.3 mW of it in the SRAMs (estimate), by the sign-off of run 19 on its final database (commit 2b35b26), so the parent may use 1.9% of the supply beside it. A place that takes either grade budgets 1.9%.
 
 Clocks
 ------
 
-``clk`` runs at 943 ps and ``apb_pclk`` at 10 ns; the two are asynchronous. The insertion delay below runs from the clock port to each register's clock pin, with the parasitics extracted from the layout and no derate (``scripts/clock_figures.tcl``, one corner a session, on the final database of run 21). The Liberty models carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``.
+``clk`` runs at 943 ps and ``apb_pclk`` at 10 ns; the two are asynchronous. The insertion delay below runs from the clock port to each register's clock pin, with the parasitics extracted from the layout and no derate (``scripts/clock_figures.tcl``, one corner a session, on the final database of run 23). The Liberty models carry the same delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``apb_pclk``.
 
 ============================================== ====== ====== ======== ========= ======== =========
 Registers                                      Corner Pins   Min (ps) Mean (ps) Max (ps) Skew (ps)
 ============================================== ====== ====== ======== ========= ======== =========
-``clk``, all                                   SS     11,041 254.7    293.0     384.6    129.9
-``clk``, all                                   FF     11,041 147.0    176.4     251.9    104.9
-``clk``, west port registers (``pix_in_*``)    SS     139    279.2    291.9     316.1    37.0
-``clk``, west port registers (``pix_in_*``)    FF     139    165.2    175.4     189.7    24.5
-``clk``, east port registers (``pix_out_*``)   SS     153    283.7    288.3     300.7    16.9
-``clk``, east port registers (``pix_out_*``)   FF     153    170.7    175.6     179.0    8.3
-``apb_pclk``, all                              SS     421    111.8    119.5     123.3    11.5
-``apb_pclk``, all                              FF     421    65.9     69.9      73.4     7.4
-``apb_pclk``, south port registers (``apb_*``) SS     220    116.3    119.6     122.6    6.3
-``apb_pclk``, south port registers (``apb_*``) FF     220    66.3     70.0      72.6     6.3
-``clk``, the six SRAM clock pins (estimate)    SS     6      249.6    263.2     284.4    34.9
-``clk``, the six SRAM clock pins (estimate)    FF     6      156.9    162.0     173.0    16.1
+``clk``, all                                   SS     11,041 260.6    287.5     340.9    80.3
+``clk``, all                                   FF     11,041 149.2    170.3     218.1    68.9
+``clk``, west port registers (``pix_in_*``)    SS     179    279.4    292.9     306.3    26.9
+``clk``, west port registers (``pix_in_*``)    FF     179    164.4    174.1     184.4    20.0
+``clk``, east port registers (``pix_out_*``)   SS     153    277.9    280.3     299.8    21.8
+``clk``, east port registers (``pix_out_*``)   FF     153    166.1    168.5     181.0    14.9
+``apb_pclk``, all                              SS     423    125.1    127.3     130.1    5.0
+``apb_pclk``, all                              FF     423    70.0     72.3      74.3     4.3
+``apb_pclk``, south port registers (``apb_*``) SS     220    125.7    127.4     130.1    4.4
+``apb_pclk``, south port registers (``apb_*``) FF     220    70.4     72.3      74.3     3.9
+``clk``, the six SRAM clock pins (estimate)    SS     6      245.1    257.4     271.0    25.9
+``clk``, the six SRAM clock pins (estimate)    FF     6      145.2    154.5     163.0    17.8
 ============================================== ====== ====== ======== ========= ======== =========
 
 The SRAMs are clocked ahead of their registers by plan, to give the macro's input hold and its read path the same time (the plan's 50 ps lead at SS, about half at FF). Their offsets from the mean of the ``clk`` registers are:
@@ -76,15 +76,15 @@ The SRAMs are clocked ahead of their registers by plan, to give the macro's inpu
 ======================================== =============== ============== =============== ==============
 SRAM                                     SS arrival (ps) SS offset (ps) FF arrival (ps) FF offset (ps)
 ======================================== =============== ============== =============== ==============
-Gaborish, ``u_gaborish_lines.u_sram0``   262.4           -30.6          158.6           -17.9
-pass 0, ``u_pass0_lines.u_sram0``        284.4           -8.5           173.0           -3.5
-pass 0, ``u_pass0_lines.g_pair.u_sram1`` 249.6           -43.4          156.9           -19.6
-pass 1, ``u_pass1_lines.u_sram0``        251.3           -41.6          158.9           -17.5
-pass 1, ``u_pass1_lines.g_pair.u_sram1`` 263.2           -29.7          160.9           -15.6
-pass 2, ``u_pass2_lines.u_sram0``        268.4           -24.6          164.0           -12.4
+Gaborish, ``u_gaborish_lines.u_sram0``   245.1           -42.4          145.2           -25.1
+pass 0, ``u_pass0_lines.u_sram0``        255.9           -31.7          152.7           -17.6
+pass 0, ``u_pass0_lines.g_pair.u_sram1`` 258.8           -28.7          157.4           -12.9
+pass 1, ``u_pass1_lines.u_sram0``        258.4           -29.1          155.6           -14.7
+pass 1, ``u_pass1_lines.g_pair.u_sram1`` 255.4           -32.1          153.2           -17.1
+pass 2, ``u_pass2_lines.u_sram0``        271.0           -16.6          163.0           -7.4
 ======================================== =============== ============== =============== ==============
 
-Every SRAM leads the mean of the ``clk`` registers. The pass 0 SRAM ``u_pass0_lines.u_sram0`` has the smallest lead, 8.5 ps at SS, and its read path still has 583.2 ps of slack at SS (estimate). The parent sees only the port registers' arrival above.
+Every SRAM leads the mean of the ``clk`` registers. The pass 2 SRAM ``u_pass2_lines.u_sram0`` has the smallest lead, 16.6 ps at SS, and its read path still has 624.9 ps of slack at SS (estimate). The parent sees only the port registers' arrival above.
 
 For the 1.15 GHz grade, the same script on the final database of run 19 (commit 2b35b26) gives:
 
@@ -103,7 +103,7 @@ Registers, 1.15 GHz grade                      Corner Pins   Min (ps) Mean (ps) 
 ``clk``, the six SRAM clock pins (estimate)    FF     6      137.6    143.7     150.8    13.2
 ============================================== ====== ====== ======== ========= ======== =========
 
-Its SRAMs lead the mean of the ``clk`` registers by 34.0 to 50.3 ps at SS and 17.7 to 30.9 ps at FF. The mean arrival at its port registers is 18.7 ps (west) and 16.3 ps (east) later at SS than that of the 1.06 GHz grade's run 21, and 7.2 and 5.2 ps later at FF; a parent that takes either grade budgets for both.
+Its SRAMs lead the mean of the ``clk`` registers by 34.0 to 50.3 ps at SS and 17.7 to 30.9 ps at FF. The mean arrival at its port registers is 17.7 ps (west) and 24.3 ps (east) later at SS than that of the 1.06 GHz grade's run 23, and 8.5 and 12.3 ps later at FF; a parent that takes either grade budgets for both.
 
 Resets
 ------

@@ -296,7 +296,7 @@ Routing and the ECO
 
 The routing stage routes the block globally and in detail. Both grades assign layers in the global route by resistance (``global_route -resistance_aware``), because otherwise the leaf nets of the pass 0 clock lie largely on M2 and M3, and on run 22's clock tree the global routes put setup at -299.8 ps and hold at -248.9 ps before repair, against -30.1 and +4.3 ps with it (run records 18 and 22). Between the two it reads the slew of every register and clock gate clock pin at SS on the global routes' parasitics. The clock tree is built on placement estimates, which miss the detours and via stacks of the routed tree: on run 20's tree they put a leaf of 20 pass 0 channel registers at 32 ps, where the routed block read 68 ps, and only the global routes showed it (72 ps). Pins over 45 ps get a clock buffer at their centre, one for each group of pins within 20 um on a net, driven from that net. A centre inside a channel's region moves down to the channel's mouth, so the channel keeps only its registers, and the SRAM clock pins keep their own buffers and leads (``clock_pin_*`` in ``flow/route.tcl``). In run 21 the step put 17 buffers in and took the worst register or clock gate pin from 124 to 57 ps on the global routes (run record 21).
 
-The ECO stage then fixes the last setup, hold, slew and port-buffer misses on the routed database with its extracted parasitics, redoes the global route of the nets whose pins changed, removes every signal and clock wire, and lays the whole block again from the guides. The block is therefore routed in detail twice, about 90 minutes each at 8 threads with a peak of about 41 GB (run record 09).
+The ECO stage then fixes the last setup, hold, slew and port-buffer misses on the routed database with its extracted parasitics (slew against a limit 5% below the cells' 320 ps, since its own routing moves every slew: run 22's three pins at 322.3 ps had read under 320 ps there), redoes the global route of the nets whose pins changed, removes every signal and clock wire, and lays the whole block again from the guides. The block is therefore routed in detail twice, about 90 minutes each at 8 threads with a peak of about 41 GB (run record 09).
 
 Routing obstructions on M2 to M7 keep every signal wire at or below 162.467 um, 0.467 um above the core's top edge, through both routings, and the finish stage takes them out again. The LEF abstract's blockages are then written to that height, so every layout of either grade has release 1.0's abstract. Without them the fast grade's run 19 ran 70 nets up to 163.949 um in the band below the die's top edge.
 

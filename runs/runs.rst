@@ -1,7 +1,7 @@
 Runs
 ====
 
-Area includes the six SRAMs (8,427 um2) and, after placement, taps and repair buffers. Timing is at SS with 5% derates, the SRAM's 10% derate and 28 ps of setup uncertainty. Hold is the worse of SS and FF. Runs 01 to 14, 17 and 20 to 22 are of the 1.06 GHz grade (943 ps); runs 15, 16, 18 and 19 are of the 1.15 GHz grade (870 ps). 'est' marks a figure estimated after ECO edits and before their routing.
+Area includes the six SRAMs (8,427 um2) and, after placement, taps and repair buffers. Timing is at SS with 5% derates, the SRAM's 10% derate and 28 ps of setup uncertainty. Hold is the worse of SS and FF. Runs 01 to 14, 17 and 20 to 23 are of the 1.06 GHz grade (943 ps); runs 15, 16, 18 and 19 are of the 1.15 GHz grade (870 ps). 'est' marks a figure estimated after ECO edits and before their routing.
 
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======
 Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Overflow   DRC     Area (um2) Commit
@@ -29,4 +29,5 @@ Run Record                         Stage        WNS (ps) TNS (ps) Hold (ps) Over
 21  :doc:`21_clock_pin_slew`       sign-off     +7.1     0        +8.4      0          0       not read   929267d
 22a :doc:`22_status_read`          global route -172.0   not read -89.5     0          not run not read   b3b8b1c
 22  :doc:`22_status_read`          sign-off     +8.7     0        +9.3      0          0       not read   a44d408
+23  :doc:`23_eco_slew_margin`      sign-off     +5.5     0        +8.7      0          0       not read   3fa75a8
 === ============================== ============ ======== ======== ========= ========== ======= ========== =======

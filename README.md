@@ -2,30 +2,30 @@
 
 `jxl_rf` is the JPEG XL restoration filter of one image-decoder pipe: Gaborish smoothing followed by the three passes of the edge-preserving filter, on a stream of 36-bit XYB pixels in strips of up to 256 columns. It is built as one flat ASAP7 macro of 259.038 x 164.160 um with six 256x128 line-buffer SRAMs, clocked at 1.06 GHz (943 ps), and takes one pixel every four cycles (265 Mpixel/s, enough for 4K30). A second speed grade, `jxl_rf_fast`, builds the same RTL, outline and pins at 1.15 GHz (870 ps, 287.4 Mpixel/s).
 
-![Placed cells by unit under the SRAM row](runs/img/22_units.png)
+![Placed cells by unit under the SRAM row](runs/img/23_units.png)
 
-Placed cells of the final database of run 22 (commit a44d408) by unit, routing left out: Gaborish green, pass 0 orange, pass 1 purple, pass 2 blue, line buffers, windows and sigma store yellow, control, APB and the pixel ports red, clock, port and repair buffers grey; the SRAMs dark blue with their pin edge in gold, and the two SRAM channels outlined. Written by `openroad -python scripts/layout_picture.py --units DATABASE PICTURE`.
+Placed cells of the final database of run 23 (commit 3fa75a8) by unit, routing left out: Gaborish green, pass 0 orange, pass 1 purple, pass 2 blue, line buffers, windows and sigma store yellow, control, APB and the pixel ports red, clock, port and repair buffers grey; the SRAMs dark blue with their pin edge in gold, and the two SRAM channels outlined. Written by `openroad -python scripts/layout_picture.py --units DATABASE PICTURE`.
 
 ## Status
 
-The design is not signed off. The current RTL mends three defects of the APB side that releases 1.0 and 1.1 carry: a configuration torn by `apb_presetn` close to the end of an apply write, a protocol error cleared by an apply before software could read it (`STATUS.protocol_error` is now write-1-to-clear), and a first `STATUS` read after `apb_presetn` that returned `busy`, `shadow_valid` and `protocol_error` as 0 (design review C1), which the port now avoids by holding `apb_pready` low two more `pclk` cycles. Run 22 laid out the 1.06 GHz grade on that RTL from an empty folder with `make own-checks THREADS=8`, with the routing stage's global route assigning layers by resistance (commit e7ca6d1), after a first call whose pass 0 clock tree read -299.8 ps of setup on the global routes without it (run record 22). `make signoff-run THREADS=8 SIGNOFF_ARGS=--record` on commit a44d408 then ended `SIGNOFF FAIL jxl_rf (not signed off): 27 passed; failed: electrical; open: mutants`: three loads of a pass 0 channel register read 322.3 ps of slew at SS against 320 ps. Commit 3fa75a8 gives the ECO's slew rounds a 5% margin for that case; no layout of it is recorded yet. Setup is +8.7 ps at SS and hold +9.3 ps at FF; DRC, LVS, IR drop, power, clocks, crossings, equivalence, the three planted faults and the project's own checks pass. The mutants stay at 25 of 30 against a bar of 26, listed in `signoff/pending`. Figures that rest on the SRAM's typical-only model are estimates.
+The design is not signed off. The current RTL mends three defects of the APB side that releases 1.0 and 1.1 carry: a configuration torn by `apb_presetn` close to the end of an apply write, a protocol error cleared by an apply before software could read it (`STATUS.protocol_error` is now write-1-to-clear), and a first `STATUS` read after `apb_presetn` that returned `busy`, `shadow_valid` and `protocol_error` as 0 (design review C1), which the port now avoids by holding `apb_pready` low two more `pclk` cycles. Run 22 laid out the 1.06 GHz grade on that RTL from an empty folder with `make own-checks THREADS=8`, with the routing stage's global route assigning layers by resistance (commit e7ca6d1), after a first call whose pass 0 clock tree read -299.8 ps of setup on the global routes without it (run record 22). Its sign-off run failed the slew check on three loads of a pass 0 channel register (322.3 ps against 320 ps at SS). Commit 3fa75a8 gives the ECO's slew rounds a 5% margin, and run 23 rebuilt the grade from the ECO on, over run 22's earlier stages, with `make own-checks THREADS=8` and `make signoff-run THREADS=8 SIGNOFF_ARGS=--record` on that commit (run record 23). It ended `SIGNOFF OPEN jxl_rf (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, record`. Setup is +5.5 ps at SS and hold +8.7 ps at FF; slew, DRC, LVS, IR drop, power, clocks, crossings, equivalence, the three planted faults and the project's own checks pass. The mutants stay at 25 of 30 against a bar of 26, listed in `signoff/pending`. Figures that rest on the SRAM's typical-only model are estimates.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | +8.7 ps, no endpoint misses | [22](runs/22_status_read.rst), a44d408 |
-| Hold at SS and FF | WNS >= 0 | +9.3 ps at FF, the worst mode and corner, with the resets timed in shift mode | [22](runs/22_status_read.rst), a44d408 |
+| Core clock, setup at SS with OCV | 943 ps, WNS >= 0 | +5.5 ps, no endpoint misses | [23](runs/23_eco_slew_margin.rst), 3fa75a8 |
+| Hold at SS and FF | WNS >= 0 | +8.7 ps at FF, the worst mode and corner, with the resets timed in shift mode | [23](runs/23_eco_slew_margin.rst), 3fa75a8 |
 | Throughput | 265 Mpixel/s | 265.15 Mpixel/s (bench `workload`) | bench, 1c15cf0 |
 | Fixed latency | 28 W + 120 cycles | 28 W + 103 to 28 W + 106, 14 cycles of slack at every width | [latency note](doc/latency.rst), 31b228f |
-| Placed cells | about 50,000; corrected by trial synthesis to about 106,000 synthesized at N = 3 (plan, Planned size) | 110,805 synthesized (sign-off's count); 113,103 at placement; 123,781 in the final database, taps and fill not counted | [22](runs/22_status_read.rst), a44d408 |
+| Placed cells | about 50,000; corrected by trial synthesis to about 106,000 synthesized at N = 3 (plan, Planned size) | 110,805 synthesized (sign-off's count); 113,103 at placement (run 22); 123,781 in the final database, taps and fill not counted | [23](runs/23_eco_slew_margin.rst), 3fa75a8 |
 | Outline | rectangle about 1.6:1 at 56% utilization; die at most 42,524 um2 | core 254.718 x 159.840 um, die 259.038 x 164.160 um (42,524 um2, aspect 1.594), fixed in `flow/config.tcl` | [09](runs/09_eco_routed.rst), 67ee020 |
-| SLVT share | at most 32% of cells | 0.7% of the final cells | [22](runs/22_status_read.rst), a44d408 |
+| SLVT share | at most 32% of cells | 0.7% of the final cells | [23](runs/23_eco_slew_margin.rst), 3fa75a8 |
 | Window and sigma fanout | at most 24 loads | at most 7 (synthesized netlist) | [02](runs/02_placement.rst), 957067b |
-| Scan | 8 chains, clocks not mixed | 8 chains, 11,460 flops; shift simulation on the final database passes on every chain | [22](runs/22_status_read.rst), a44d408 |
-| Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow; 0 detailed-route violations after the ECO, M2 to M7; no signal wire above 162.467 um | [22](runs/22_status_read.rst), a44d408 |
-| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.2% branches; 25 of 30 (open); control mutants 100% | [22](runs/22_status_read.rst), a44d408 |
-| DRC, LVS, IR drop, power | specification limits | pass; IR drop 0.65% on VDD and 0.80% on VSS, power 80.1 mW | [22](runs/22_status_read.rst), a44d408 |
-| Clock slew | at most 60 ps at TT | 30.6 ps on `u_control.line_phase[4]/CLK`, none of 11,464 clock pins over | [22](runs/22_status_read.rst), a44d408 |
-| Signal slew and capacitance | Liberty limits | fails: 3 pins over at SS, worst 322.3 ps against 320 ps; capacitance within limits | [22](runs/22_status_read.rst), a44d408 |
+| Scan | 8 chains, clocks not mixed | 8 chains, 11,460 flops; shift simulation on the final database passes on every chain | [23](runs/23_eco_slew_margin.rst), 3fa75a8 |
+| Routing | no overflow, no DRC marker, M1 to M7 | 0 overflow; 0 detailed-route violations after the ECO, M2 to M7; no signal wire above 162.467 um | [23](runs/23_eco_slew_margin.rst), 3fa75a8 |
+| Bench coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | 99.7% lines, 99.2% branches; 25 of 30 (open); control mutants 100% | [23](runs/23_eco_slew_margin.rst), 3fa75a8 |
+| DRC, LVS, IR drop, power | specification limits | pass; IR drop 0.65% on VDD and 0.80% on VSS, power 80.1 mW | [23](runs/23_eco_slew_margin.rst), 3fa75a8 |
+| Clock slew | at most 60 ps at TT | 36.6 ps on a pass 0 window register's clock pin, none of 11,464 clock pins over | [23](runs/23_eco_slew_margin.rst), 3fa75a8 |
+| Signal slew and capacitance | Liberty limits | no pin over; worst slew 314.6 ps at SS against 320 ps | [23](runs/23_eco_slew_margin.rst), 3fa75a8 |
 
 The table above is the 1.06 GHz grade's. The 1.15 GHz grade (`GRADE=fast`, below) is not signed off either, and has not been built on the current RTL. In run 19, on the RTL of releases 1.0 and 1.1, one call of `make signoff GRADE=fast THREADS=8 SIGNOFF_ARGS=--record` built it from an empty folder on commit 2b35b26 in 4 h 7 min, and its sign-off run ended `SIGNOFF OPEN jxl_rf_fast (not signed off)` with only the mutants open. The call itself failed on one of the project's own checks: the grade's LEF abstract blocks up to 163.949 um where release 1.0's blocks up to 162.467 um (below).
 
@@ -41,10 +41,11 @@ The table above is the 1.06 GHz grade's. The 1.15 GHz grade (`GRADE=fast`, below
 
 Closed:
 
-- Setup, hold, clock slew, capacitance, port buffers, DRC, LVS, IR drop and power on the final database of run 22, built on the current RTL from an empty folder.
+- Setup, hold, clock and signal slew, capacitance, port buffers, DRC, LVS, IR drop and power on the final database of run 23, built on the current RTL: run 22 from an empty folder up to routing, run 23 from the ECO on.
 - The clock slew miss of run 20: the routing stage gives the clock pins over 45 ps on the global routes buffers of their own, since the clock tree's placement estimates missed the routed slew of a channel leaf and of two root nets (plan, Routing and the ECO; run record 21).
-- The three APB defects of releases 1.0 and 1.1. `make reset-paths` (in CI) fails where a register without reset, or one that the other clock domain reads, takes a value through an asynchronously asserted reset. The bench run `protocol_error` fails where an apply clears the protocol error, and where a `STATUS` read that completes after `apb_presetn` does not return what the core holds. Each fails on the old RTL, and each defect is planted as a sign-off fault. The sign-off run of run 22 caught all three.
-- The abstract of a new layout: both grades keep signal wires at or below 162.467 um, the top of release 1.0's abstract, and write its blockages to that height. The abstracts of runs 20, 21 and 22 equal release 1.0's in size, pins and blockages (run records 20 to 22).
+- The slew miss of run 22, three loads of a pass 0 channel register at 322.3 ps: the ECO's slew rounds judge against a limit 5% below the cells' own (run records 22 and 23).
+- The three APB defects of releases 1.0 and 1.1. `make reset-paths` (in CI) fails where a register without reset, or one that the other clock domain reads, takes a value through an asynchronously asserted reset. The bench run `protocol_error` fails where an apply clears the protocol error, and where a `STATUS` read that completes after `apb_presetn` does not return what the core holds. Each fails on the old RTL, and each defect is planted as a sign-off fault. The sign-off runs of runs 22 and 23 caught all three.
+- The abstract of a new layout: both grades keep signal wires at or below 162.467 um, the top of release 1.0's abstract, and write its blockages to that height. The abstracts of runs 20 to 23 equal release 1.0's in size, pins and blockages (run records 20 to 23).
 - The slew miss of run 11: the ECO splits every net of 32 loads or more within 35% of the slew limit before its second routing (plan, Routing and the ECO).
 - Setup, hold, slew, port buffers, DRC, LVS, IR drop, power and throughput of the 1.15 GHz grade on the final database of run 19, made by one call of `make signoff GRADE=fast` from an empty folder: setup from -197.8 ps after routing in run 16b to +4.3 ps at sign-off, with resistance-aware global routing keeping the leaf clock nets off M2 and M3 (run records 18 and 19).
 - The outline is fixed, and the floorplan check holds it to the frozen figures and the die-area goal.
@@ -56,15 +57,15 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or in its run record:
 
-- Signal slew of run 22's layout: three loads of `u_pass0_lines.capture_q[76]`, a channel register whose net runs round the SRAM row, read 322.3 ps at SS against 320 ps after the ECO's second routing. Commit 3fa75a8 makes the ECO's slew rounds judge against 304 ps; no layout with it is recorded (run record 22).
 - Mutants: 25 of 30 caught against a bar of 26, and 83.3% against 85% at a release (run record 10 lists the attempts). The fast grade has the same RTL and bench, so the same draw and survivors, under its own row `jxl_rf_fast:mutants:all`.
 - Release 1.0 is not signed off (below).
-- The ECO's split step of the 1.06 GHz grade does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, then the worst setup path at +11.0 ps (run record 13). In run 22 that path reads 11.5 ps (`make worst-paths`), the sixth worst setup path. The fast grade's ECO judges it (`eco_split_input_slack`).
-- The 1.15 GHz grade has not been built on the current RTL, with the keep-out above the core or with the routing stage's clock pin step. Its last build, run 19, blocks every layer of its abstract up to 163.949 um against release 1.0's 162.467 um, from 70 signal nets routed above the core's top edge (run record 19).
+- The ECO's split step of the 1.06 GHz grade does not judge the slack of the net that feeds the copy it makes: in runs 12 and 13 one copy took 13 ps from the path from `pix_out_ready` into the output stage, then the worst setup path at +11.0 ps (run record 13). In run 22 that path read 11.5 ps (`make worst-paths`), the sixth worst setup path; in run 23 it is not among the ten worst (above 10.2 ps). The fast grade's ECO judges it (`eco_split_input_slack`).
+- The database of run 23 was built by two calls, run 22's up to routing and run 23's from the ECO on; no single call from an empty folder has built it.
+- The 1.15 GHz grade has not been built on the current RTL, with the keep-out above the core, the routing stage's clock pin step or the ECO's slew margin. Its last build, run 19, blocks every layer of its abstract up to 163.949 um against release 1.0's 162.467 um, from 70 signal nets routed above the core's top edge (run record 19).
 - Release 1.1 is recorded but not signed off: its release run fails on the mutants (below).
-- The ECO stage's report line after the edits read -5,805.4 ps of setup in run 19's session, while a separate session on the stage's saved database read +5.2 ps (run record 19); the cause of the in-session figure was not traced. In run 20 the same line read +9.5 ps with 24 nets split, as many as in run 19, in run 21 +6.2 ps with 23, and in run 22 +7.8 ps with 24.
+- The ECO stage's report line after the edits read -5,805.4 ps of setup in run 19's session, while a separate session on the stage's saved database read +5.2 ps (run record 19); the cause of the in-session figure was not traced. In run 20 the same line read +9.5 ps with 24 nets split, as many as in run 19, in run 21 +6.2 ps with 23, and in runs 22 and 23 +7.8 ps with 24.
 - The scan chains carry 9,417 hold cells in the 1.06 GHz grade (run record 15) and 9,238 after the clock tree in the fast grade (run record 19). The chains are stitched by placement, and over 99.7% of their hops are 20 um long or less, so no placement order removes those cells: they come from the hold margin and from clock skew between neighbours. No order by clock arrival is written.
-- The timing-driven global placement of the 1.06 GHz grade weighs its nets by a worst slack of -5 ns, that of the eight APB inputs that load no cell, so, going by the placer's options and its log, its real paths get little extra weight (run record 16). The 1.06 GHz grade still places with it, runs 20 and 21 included; the fast grade leaves those inputs untimed during global placement.
+- The timing-driven global placement of the 1.06 GHz grade weighs its nets by a worst slack of -5 ns, that of the eight APB inputs that load no cell, so, going by the placer's options and its log, its real paths get little extra weight (run record 16). The 1.06 GHz grade still places with it, runs 20 to 23 included; the fast grade leaves those inputs untimed during global placement.
 - The ECO stage lays every wire again, because routing with the old wires kept stopped at a pin without access (DRT-1231) and the cause was not found (plan, Routing and the ECO). A metal-only change after release would not keep the frozen wires.
 
 ## Release 1.0
